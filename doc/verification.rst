@@ -376,6 +376,164 @@ with the same options, a register without reset read differently at time 0
 under seeds 1 and 2, which shows that the plusargs take effect. The sign-off
 bench also builds with ``--x-initial unique --x-assign unique``.
 
+Clock and threshold-voltage checks
+----------------------------------
+
+The layout of each level is held to three targets that the sign-off command
+does not measure: the lead of each partition SRAM clock over its lane's
+registers, the clock arrival at the partition's port registers against the
+top's, and the share of SLVT cells. Two project checks cover them, each run on
+the partition and on the top. The clock report also gives insertion and skew
+at all registers and at the port registers. Those figures carry no limit here,
+because the sign-off check ``clocks`` judges the port registers against their
+mean.
+
+========================  ==========================================  ==========================================
+Target                    Reads                                       Default input
+========================  ==========================================  ==========================================
+``clock-report-forest``   partition database, SDC and SPEF            the partition's ``6_final`` results
+``clock-report-cluster``  top and partition databases, SDC and SPEF   the ``6_final`` results of both levels
+``vt-share-forest``       partition netlist or database               the partition's ``6_final.v``
+``vt-share-cluster``      top and partition, netlists or databases    the ``6_final.v`` of both levels
+``own-checks-cases``      the cases below                             partition and placed top results
+========================  ==========================================  ==========================================
+
+The targets are defined in ``flow/common/own_checks.mk``. Inputs are make
+variables (``FOREST_CLOCK_ODB``, ``FOREST_CLOCK_SDC``, ``FOREST_CLOCK_SPEF``,
+``FOREST_VT_INPUT`` and the same with ``CLUSTER``), an empty ``*_CLOCK_SPEF``
+estimates the parasitics from placement, and reports are written under
+``OWN_CHECKS_DIR`` (``build/checks``). Every openroad session uses one thread.
+
+Clock report
+~~~~~~~~~~~~
+
+``flow/common/clock_report.tcl`` runs in the level's flow environment, once at
+SS and once at FF, with one corner loaded in each session. It reads the
+database with the SDC that the stage wrote beside it and reads the SPEF for the
+session's corner. Arrivals are the late arrivals of the rising edge at the
+clock pin, with the SDC's 5% derate, which is also how the flow places the
+SRAM taps. They are therefore higher than the insertion in the stage reports
+(279.0 ps mean at SS in the partition's final report). Registers are the DFF and SDF
+cells. A port register is reached from a functional input port or reaches an
+output port, and the scan ports are left out because they reach every
+register.
+
+The lead of an SRAM is the mean arrival at the registers of its lane
+(``g_lane[N].u_lane``) less the arrival at the SRAM's ``clk``. At the top,
+each ``u_forest`` instance is given the arrival at its ``clk`` pin plus the
+partition's port-register mean, measured on the partition database in a
+session of its own at the same corner. The sum is compared with the mean of
+the top's port registers of the same clock. The Liberty abstract holds only
+the earliest and latest register of the partition, not its port-register mean,
+so it is not used for this figure.
+
+==========================================  ========================  ===========  ===============================
+Limit                                       Variable                  Value        Reason
+==========================================  ========================  ===========  ===============================
+SRAM lead over its lane, at SS              ``SRAM_LEAD_WINDOW``      25 to 75 ps  planned 50 ps, plus or minus
+                                                                                   half
+partition port registers against the        ``BLOCK_CLOCK_WINDOW``    +-30 ps      about the 25 ps setup
+top's, at SS and FF                                                                uncertainty
+SLVT share of each level and of the whole   ``VT_SLVT_LIMIT``         25%          the specification's limit
+==========================================  ========================  ===========  ===============================
+
+The reasons are given in full beside the variables. At FF the SRAM leads are
+reported only, because the lead is set at SS. The report also fails when the
+database, SDC or SPEF cannot be read, when a clock is ideal, when a register
+sits on a clock port's net, when no register, no port register or no lane SRAM
+is found, and when the partition's figures are missing. An ideal clock stops
+the report before any arrival is read, because every arrival would be zero and
+pass every window.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/vt_share.py`` counts standard cells by the suffix of their name
+(``_SL``, ``_L``, ``_R``) and fails a level whose SLVT share is above
+``VT_SLVT_LIMIT``. Taps, fillers, decaps and macros are not counted. A level is given as ``NAME=FILE``, a database or a
+gate-level netlist, and a hierarchical netlist is counted through its
+modules. Where one level places another, the whole is counted as well, with
+the placed level's cells once for every instance. A file that cannot be read or
+that holds no standard cell fails.
+
+Cases
+~~~~~
+
+``make own-checks-cases`` must reject each of these. The modified databases and
+netlists are written to the build folder by ``tests/cases/own_sram_tap.tcl``
+and ``tests/cases/own_slvt_swap.tcl``.
+
+================================================  =========  ================================================
+Case                                              Check      Expected failure
+================================================  =========  ================================================
+clock pin of ``g_lane[2].u_lane/u_leaf_ram``      clock      that SRAM's lead, which passes in the
+moved from its tap to a register leaf net                    unmoved database
+the placed top (``3_place.odb``)                  clock      ``clock clk is ideal``
+a database that does not exist                    clock      ``cannot read``
+every third RVT cell of the partition swapped     Vt         ``rse_forest`` and ``rse_cluster whole``
+for its SLVT twin, with the placed top                       above 25%
+the partition's netlist with the limit at 5%      Vt         ``rse_forest`` above 5%
+an empty netlist and a missing one                Vt         ``no module`` and ``No such file``
+================================================  =========  ================================================
+
+Results
+~~~~~~~
+
+The checks were run on the routed partition of forest-route-1 (``6_final.odb``
+with ``6_final.spef``) and on the placed top of cluster-place-3
+(``3_place.odb``), whose clock is still ideal, by the five targets above with
+their input variables set to these files. The top's clock report is to be run
+again on its clock-tree database.
+
+===================================  ====================  ====================
+Partition, forest-route-1            SS                    FF
+===================================  ====================  ====================
+registers (3,330), min to max        284.4 to 324.9 ps     167.0 to 199.5 ps
+registers, mean and skew             301.9 ps, 40.5 ps     182.4 ps, 32.6 ps
+port registers (713), min to max     293.8 to 315.2 ps     177.9 to 199.5 ps
+port registers, mean and skew        304.6 ps, 21.4 ps     188.3 ps, 21.7 ps
+SRAM leads                           47.8 to 110.4 ps      12.2 to 65.0 ps
+SRAMs outside 25 to 75 ps            8 of 16               not judged
+clock report                         FAIL                  PASS
+===================================  ====================  ====================
+
+The whole cluster counts 166,213 cells (the top's 44,837 and four times
+30,344), of which 9.0% are SLVT. The top alone has 18.5% and the partition
+5.4%.
+
+Every SRAM outside the window leads by too much. These are the node SRAMs
+of lanes 0, 1, 4, 5, 6 and 7 (78.6 to 110.4 ps) and the leaf SRAMs of lanes 0
+and 4 (83.0 and 76.3 ps). The run record of forest-route-1 gives 21 to 107 ps,
+which the flow measured with parasitics estimated at the clock-tree stage. At
+FF the leads do not scale with the insertion. Five SRAMs (both of lane 2, both
+of lane 3 and the leaf SRAM of lane 7) lead by 12.2 to 25.1 ps, less than the
+28 ps that an SDFHx1 launch needs to clear the derated SRAM hold (55 ps) and
+the 8 ps hold uncertainty without buffers. Hold itself is judged by sign-off.
+
+The clock report of the placed top fails at both corners with ``clk`` and
+``pclk`` ideal, as it must before the clock tree is built. Every case was
+rejected. The moved SRAM's lead went from 47.5 ps to -58.8 ps at SS, with
+parasitics estimated from placement in both databases, and the swap raised the
+partition to 31.0% SLVT and the whole cluster to 27.6%.
+
+The top's comparison with its partitions has been run only on a trial tree,
+built by ``clock_tree_synthesis`` with default settings on ``3_place.odb`` and
+not kept. There it read ``u_forest2`` and ``u_forest3`` 37 to 43 ps early
+against the top's port registers and failed at both corners, which shows that
+the comparison runs. Its figures say nothing about the top's own tree.
+
+Open points of these checks:
+
+- The SRAM lead is taken against every register of the lane, as the flow
+  places the taps, not against the registers that launch into the SRAM.
+- The top's figure uses the partition's database and assumes that the
+  abstract was written from it. For forest-route-1 both come from the same
+  final database.
+- The whole cluster's share is a weighted mean of the levels, so it cannot fail
+  while every level passes.
+- Only the first clock at a pin is read, which is enough for the functional
+  mode of both levels. Latches and clock gates are not counted as registers.
+
 Known weaknesses and checks not run
 -----------------------------------
 
