@@ -235,6 +235,121 @@ Command                                            Result                       
 ``scripts/xcheck.sh --rtl``                        FAIL at compile, ``rse_apb_regs.sv:183``    0.3 s
 =================================================  ==========================================  ======
 
+Scan shift simulation
+---------------------
+
+Every flip-flop of both levels is an SDFHx1, whose only output QN inverts, so
+a chain inverts when it holds an odd number of flip-flops and inverters.
+``scripts/scan_shift.py`` checks the chains of a gate-level netlist in two
+ways. It traces each chain from ``scan_in[c]`` through SI and QN, across
+buffers and inverters, to ``scan_out[c]``. At the top, a chain that enters a
+partition instance is followed through that chain of the partition netlist,
+which is given after the top netlist. It then shifts a random pattern through
+all chains at once in Verilator and finds the delay and polarity at which
+each ``scan_out[c]`` repeats ``scan_in[c]``. A chain passes when these equal
+its traced length and polarity.
+
+The simulation holds ``scan_en`` at 1 and every other input at 0, so both
+resets are asserted, and runs ``clk`` and ``pclk`` together at the 10 ns shift
+period. ``scan_out`` is recorded before each rising edge. The pattern is 128
+bits longer than the longest traced chain, and a delay counts only if it
+matches over at least 64 bits. The standard cells are modelled from the TT
+Liberty files of the kit, read by Yosys, and their functions are the same at
+every corner. The clock gate has no function there, so each ICG cell is given
+a latch model like that of the testbench. The SRAMs use the models in
+``tb/models``.
+
+The run prints ``SCAN SHIFT PASS``, or a ``FAIL`` line for each error and then
+``SCAN SHIFT FAIL``. It fails when:
+
+- a chain forks, loops, stops or ends at another scan output,
+- a flip-flop is on no chain, or a partition chain is on no chain of the top,
+- a ``scan_out`` never repeats the pattern, or repeats it at another delay or
+  polarity than the trace gives,
+- a tool, netlist, Liberty file or cell model is missing, Verilator fails, a
+  tool runs past ``--timeout`` (3600 s), or the simulation stops before its
+  last cycle.
+
+The targets are defined in ``flow/common/scan_shift.mk`` and write under
+``SCAN_SHIFT_DIR`` (``build/scan_shift``). Verilator builds with two jobs.
+
+======================  =================================================================
+Target                  Netlists
+======================  =================================================================
+``scan-shift-forest``   ``FOREST_SCAN_NETLIST``, by default the partition's ``6_final.v``
+``scan-shift-cluster``  ``CLUSTER_SCAN_NETLIST``, by default the top's ``6_final.v``, and
+                        ``FOREST_SCAN_NETLIST``
+``scan-shift-cases``    three broken copies of ``FOREST_SCAN_NETLIST``
+======================  =================================================================
+
+A ``CLUSTER_SCAN_NETLIST`` named ``$(SCAN_SHIFT_DIR)/rse_cluster_STAGE.v`` is
+first written by OpenROAD from the top's ``STAGE.odb`` as it stands, so the top
+can be checked before it is routed. The target never rebuilds the database.
+
+Results
+~~~~~~~
+
+The partition was run on the routed netlist of forest-route-1. The top has no
+routed netlist yet, so it was run on the netlist written from the placed
+database of cluster-place-3 (``3_place.odb``), with the partition netlist of
+forest-route-1 in each of the four instances.
+
+===============  ======================  ================================  ======  =======
+Level            Chains                  Contents                          Length  Inverts
+===============  ======================  ================================  ======  =======
+``rse_forest``   0 to 2                  partition flip-flops              833     yes
+``rse_forest``   3                       partition flip-flops              831     yes
+``rse_cluster``  4p to 4p+2, p = 0 to 3  chains 0 to 2 of ``u_forest``\ p  833     yes
+``rse_cluster``  4p+3, p = 0 to 3        chain 3 of ``u_forest``\ p        831     yes
+``rse_cluster``  16 to 21                ``clk`` flip-flops                1,413   yes
+``rse_cluster``  22                      ``clk`` flip-flops                1,411   yes
+``rse_cluster``  23                      ``pclk`` flip-flops               674     no
+===============  ======================  ================================  ======  =======
+
+Every flip-flop is on a chain (3,330 in the partition and 10,563 in the top),
+and every shifted delay and polarity equalled the trace.
+
+===========================  ===========================  ==========  ===============  ===========
+Command                      Result                       Cycles      Build            Shift
+===========================  ===========================  ==========  ===============  ===========
+``make scan-shift-forest``   PASS                         961         75 s             under 0.1 s
+``make scan-shift-cluster``  PASS                         1,541       288 s            0.2 s
+``make scan-shift-cases``    each case fails as required  961, 3,458  about 60 s each  under 0.1 s
+===========================  ===========================  ==========  ===============  ===========
+
+Each run was given the netlists above in ``FOREST_SCAN_NETLIST`` and
+``CLUSTER_SCAN_NETLIST``. The ``break`` case shifts for 3,458 cycles, because a
+level with a chain that cannot be traced is shifted for its flip-flop count.
+
+Cases
+~~~~~
+
+``tests/cases/scan_mutate.tcl`` writes each broken copy of the partition
+netlist. It changes the first flip-flop in the file whose SI comes straight
+from the QN of another, here ``_575_`` behind ``\beat_data[65]$_DFF_P_`` on
+chain 0, and ``make scan-shift-cases`` requires each run to fail with the
+expected message.
+
+=======  ===========================================  ==============================================
+Case     Change                                       Failure
+=======  ===========================================  ==============================================
+break    SI of ``_575_`` tied low                     the trace stops at ``\beat_data[65]$_DFF_P_``,
+                                                      and ``scan_out[0]`` never repeats the pattern
+skip     ``_575_`` takes the SI net of                1 of 3,330 flip-flops on no chain, while
+         ``\beat_data[65]$_DFF_P_``, whose own SI is  chain 0 traces and shifts 832 without
+         tied low                                     inverting
+falling  ``\beat_data[65]$_DFF_P_`` made an SDFLx1    traced 833, shifted 832
+=======  ===========================================  ==============================================
+
+Only the simulation sees the falling-edge flip-flop, because the trace counts
+it as a stage.
+
+The simulation has no delays, so it shows the connections and the clocking of
+the chains, not their timing, which sign-off judges in the ``shift`` mode.
+Capture is not simulated, because ``scan_en`` never falls. The top's clocks
+are ideal nets in the placed netlist, and the top must be run again on its
+routed netlist.
+
 Sign-off runs
 -------------
 
