@@ -1,0 +1,248 @@
+# One mode at one corner of rse_cluster with its four rse_forest instances
+# linked flat. scripts/flat_timing.py runs it in sta from the project root.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_SESSION_DIR)
+set top_spef $::env(FLAT_TOP_SPEF)
+set forest_spef $::env(FLAT_FOREST_SPEF)
+set instances {u_forest0 u_forest1 u_forest2 u_forest3}
+set started [clock seconds]
+
+proc fail {message} {
+  puts "Error: $message"
+  exit 1
+}
+
+proc scope_of {name} {
+  if {[regexp {^(u_forest[0-9]+)/} $name -> instance]} { return $instance }
+  return top
+}
+
+# Runs a command with its report text captured, so that warnings can be
+# counted. sta::with_output_to_variable would swallow an error.
+proc captured {body} {
+  sta::redirect_string_begin
+  set status [catch {uplevel 1 $body} result]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$status} { fail $result }
+  return $text
+}
+
+proc note {key value} {
+  puts $::info_file "$key\t$value"
+  flush $::info_file
+}
+
+set inputs [list $::env(FLAT_TOP_NETLIST) $::env(FLAT_FOREST_NETLIST) $forest_spef {*}$::env(FLAT_LIBS)]
+if {$top_spef ne ""} { lappend inputs $top_spef }
+foreach file $inputs {
+  if {![file isfile $file] || ![file readable $file]} { fail "cannot read $file" }
+}
+if {![llength $::env(FLAT_LIBS)]} { fail "no Liberty files given" }
+file mkdir $out
+set info_file [open $out/info.tsv w]
+note mode $mode
+note corner $corner
+
+# design
+foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
+read_verilog $::env(FLAT_FOREST_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design rse_cluster
+
+# A master without a Liberty view links as a black box with only a warning,
+# and its paths would be missing from the figures.
+set unlinked {}
+set leaf_count 0
+foreach inst [sta::network_leaf_instances] {
+  incr leaf_count
+  if {[$inst liberty_cell] eq "NULL"} {
+    lappend unlinked "[get_full_name $inst] ([get_property $inst ref_name])"
+  }
+}
+if {[llength $unlinked]} {
+  fail "[llength $unlinked] instances have no Liberty cell, such as [lrange $unlinked 0 4]"
+}
+note leaf_instances $leaf_count
+note seconds_link [expr {[clock seconds] - $started}]
+set found {}
+foreach cell [get_cells -quiet -filter "ref_name == rse_forest" *] { lappend found [get_full_name $cell] }
+set found [lsort $found]
+if {$found ne $instances} { fail "rse_forest instances are {$found}, not {$instances}" }
+foreach instance $instances {
+  if {![get_property [get_cells $instance] is_hierarchical]} {
+    fail "$instance is linked to a Liberty view, not to the partition netlist"
+  }
+}
+
+# parasitics
+set spef_reads {}
+if {$top_spef ne ""} { lappend spef_reads top [list read_spef $top_spef] }
+foreach instance $instances {
+  lappend spef_reads $instance [list read_spef -path $instance $forest_spef]
+}
+foreach {scope command} $spef_reads {
+  set text [captured $command]
+  set missing [regexp -all -line {^Warning.* not found\.?$} $text]
+  if {$missing} { fail "$missing names in the SPEF for $scope are not in the netlist" }
+}
+
+note seconds_spef [expr {[clock seconds] - $started}]
+
+# Count the driven nets of each scope and the drivers that the SPEF left out.
+# Outputs left open, such as those of the tree's dummy loads, have no net.
+set drivers [dict create top 0]
+foreach instance $instances { dict set drivers $instance 0 }
+foreach pin [get_pins -hierarchical -quiet -filter "direction == output" *] {
+  if {[$pin is_leaf] && [$pin net] ne "NULL"} { dict incr drivers [scope_of [get_full_name $pin]] }
+}
+foreach port [all_inputs] {
+  if {[[sta::get_port_pin $port] net] ne "NULL"} { dict incr drivers top }
+}
+set report [captured { report_parasitic_annotation -report_unannotated }]
+set unannotated [dict map {scope count} $drivers { list 0 0 }]
+set unresolved 0
+set kind 0
+foreach line [split $report \n] {
+  if {[regexp {^Found \d+ unannotated} $line]} { set kind 0 }
+  if {[regexp {^Found \d+ partially} $line]} { set kind 1 }
+  # drivers stand one space in, their unannotated loads two
+  if {![regexp {^ (\S+)$} $line -> name]} continue
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    incr unresolved
+  } elseif {[$pin net] eq "NULL"} {
+    continue
+  }
+  set scope [scope_of $name]
+  set counts [dict get $unannotated $scope]
+  lset counts $kind [expr {[lindex $counts $kind] + 1}]
+  dict set unannotated $scope $counts
+}
+note unresolved_driver_names $unresolved
+dict for {scope count} $drivers {
+  lassign [dict get $unannotated $scope] none partial
+  note "drivers_$scope" $count
+  note "unannotated_$scope" $none
+  note "partially_annotated_$scope" $partial
+  if {$scope eq "top" && $top_spef eq ""} continue
+  # Without the top's SPEF every net that leaves a partition is partly
+  # annotated, so only the nets missing outright count against it.
+  set short [expr {$top_spef eq "" ? $none : $none + $partial}]
+  if {!$count || $short > (1.0 - $::env(FLAT_MIN_ANNOTATED)) * $count} {
+    fail "the SPEF leaves $short of $count driven nets of $scope without parasitics"
+  }
+}
+
+# constraints
+# The tree is built in both netlists, so the port budgets of the SDC count
+# from the propagated arrival at the registers.
+set ::clock_tree_built 1
+
+# Shift leaves scan_en free instead of holding it at 1. OpenSTA passes no
+# clock edge through an ICG whose SE is a constant 1, which would leave every
+# gated register untimed. Functional paths are then timed at the shift clock
+# as well, which only adds paths.
+if {$mode eq "shift"} { set ::scan_en_free 1 }
+source constraints/rse_cluster.$mode.sdc
+set_propagated_clock [all_clocks]
+
+# The top's SDC derates only its own SRAMs. The partition's macros have a
+# typical view too and take the same 10% on delay and checks.
+set forest_srams [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $forest_srams
+set_timing_derate -late 1.10 -cell_delay $forest_srams
+set_timing_derate -early 1.10 -cell_check $forest_srams
+set_timing_derate -late 1.10 -cell_check $forest_srams
+
+note seconds_sdc [expr {[clock seconds] - $started}]
+
+set text [captured { check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks }]
+set channel [open $out/check_setup.rpt w]
+puts -nonewline $channel $text
+close $channel
+
+# figures
+# Slack is in ps. An endpoint counts for the scope that holds it, and a
+# boundary path for the instance whose ports it passes.
+set figures [open $out/figures.tsv w]
+puts $figures "check\tscope\tpaths\twns_ps\ttns_ps\tfailing\tcount"
+
+proc record {check scope paths slacks} {
+  set wns ""
+  set tns 0.0
+  set failing 0
+  foreach slack $slacks {
+    if {$wns eq "" || $slack < $wns} { set wns $slack }
+    if {$slack < 0} {
+      set tns [expr {$tns + $slack}]
+      incr failing
+    }
+  }
+  if {$wns eq ""} {
+    puts $::figures "$check\t$scope\t$paths\t\t\t0\t0"
+  } else {
+    puts $::figures [format "%s\t%s\t%s\t%.1f\t%.1f\t%d\t%d" $check $scope $paths $wns $tns $failing [llength $slacks]]
+  }
+  flush $::figures
+}
+
+proc boundary_pins {instance direction} {
+  set pins {}
+  foreach pin [get_pins $instance/*] {
+    if {[get_property $pin direction] eq $direction && [get_full_name $pin] ne "$instance/clk"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# worst slack of every endpoint reached through the pins
+proc crossing_slacks {pins check} {
+  set worst [dict create]
+  foreach path_end [find_timing_paths -through $pins -path_delay $check -group_path_count 1000000 \
+                      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $path_end slack]
+    if {![string is double -strict $slack]} continue
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} {
+      dict set worst $endpoint $slack
+    }
+  }
+  return [dict values $worst]
+}
+
+set checks [expr {$corner eq "ss" ? {max min} : {min}}]
+set endpoints [sta::endpoints]
+note endpoints [llength $endpoints]
+foreach check $checks {
+  set name [expr {$check eq "max" ? "setup" : "hold"}]
+  set slacks [dict create top {}]
+  foreach instance $instances { dict set slacks $instance {} }
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_$check]
+    if {![string is double -strict $slack] || abs($slack) > 1e20} continue
+    dict lappend slacks [scope_of [get_full_name $pin]] $slack
+  }
+  foreach scope [concat $instances top] {
+    record $name $scope endpoints [dict get $slacks $scope]
+  }
+
+  # the worst path of each instance and direction in full
+  close [open $out/boundary_$name.rpt w]
+  foreach instance $instances {
+    foreach {paths direction} {into input out output} {
+      set pins [boundary_pins $instance $direction]
+      record $name $instance $paths [crossing_slacks $pins $check]
+      report_checks -through $pins -path_delay $check -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $out/boundary_$name.rpt
+    }
+  }
+}
+close $figures
+
+note seconds [expr {[clock seconds] - $started}]
+close $info_file
+puts "flat timing $mode $corner done"
+exit 0
