@@ -82,9 +82,22 @@ proc scan_tie_behind { net } {
   }
 }
 
+proc scan_port_buffer { block } {
+  foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" } { continue }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [scan_is_buffer [$iterm getInst]] } { return [[$iterm getInst] getMaster] }
+    }
+  }
+  utl::error FLW 837 "no input port buffer to copy"
+}
+
 proc scan_stitch { } {
   set block [ord::get_db_block]
   set chains $::env(SCAN_CHAINS)
+  set buffer_master [scan_port_buffer $block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
 
   # units of one flop, or of a synchronizer's first stage and its follower
   set flops {}
@@ -164,29 +177,21 @@ proc scan_stitch { } {
       $iterm disconnect
       $iterm connect $qn_net
     }
-    foreach bterm [$tied getBTerms] {
-      $bterm disconnect
-      $bterm connect $qn_net
+
+    # scan_out is driven by a port buffer beside its pin
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_${chain}_buffer"]
+    foreach iterm [$buffer getITerms] {
+      if { [$iterm isInputSignal] } { $iterm connect $qn_net }
+      if { [$iterm isOutputSignal] } { $iterm connect $tied }
     }
-    odb::dbNet_destroy $tied
+    set box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [expr { [$core xMin] + $dbu }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $buffer setPlacementStatus PLACED
 
     utl::info FLW 836 "chain $chain: [llength $ordered] flops"
   }
 
   # scan inputs get a port buffer like every other input
-  set buffer_master "NULL"
-  foreach bterm [$block getBTerms] {
-    if { [$bterm getIoType] != "INPUT" || [$bterm getNet] == "NULL" } { continue }
-    foreach iterm [[$bterm getNet] getITerms] {
-      if { [scan_is_buffer [$iterm getInst]] } { set buffer_master [[$iterm getInst] getMaster] }
-    }
-    if { $buffer_master != "NULL" } { break }
-  }
-  if { $buffer_master == "NULL" } {
-    utl::error FLW 837 "no input port buffer to copy"
-  }
-  set dbu [$block getDbUnitsPerMicron]
-  set core [$block getCoreArea]
   for { set chain 0 } { $chain < $chains } { incr chain } {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set net [$bterm getNet]
@@ -206,4 +211,124 @@ proc scan_stitch { } {
   }
 }
 
-scan_stitch
+# the SI pin that a net reaches, directly or through repair buffers
+proc scan_next_si { net } {
+  set nets [list $net]
+  while { [llength $nets] } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      set load [$iterm getInst]
+      if { [[$iterm getMTerm] getName] == "SI" && [string match SDFH* [[$load getMaster] getName]] } {
+        return $iterm
+      }
+      if { [regexp {^BUF} [[$load getMaster] getName]] && ![string match scan_* [$load getName]] } {
+        lappend nets [[$load findITerm Y] getNet]
+      }
+    }
+  }
+  return "NULL"
+}
+
+# Buffers left without loads once an SI pin has moved are removed, up the
+# chain of repair buffers that fed it.
+proc scan_drop_unloaded { net } {
+  while { $net != "NULL" } {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] } else { incr loads }
+    }
+    if { $loads || [llength [$net getBTerms]] || $driver == "NULL" ||
+         ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# the partition's chains, between its scan port buffers
+proc scan_forest_chains { } {
+  set block [ord::get_db_block]
+  set chains {}
+  for { set chain 0 } { $chain < $::env(SCAN_CHAINS) } { incr chain } {
+    set head [$block findNet "scan_in_${chain}_buffered"]
+    set tail_buffer [$block findInst "scan_out_${chain}_buffer"]
+    if { $head == "NULL" || $tail_buffer == "NULL" } {
+      utl::error FLW 838 "chain $chain has no scan port buffers"
+    }
+    lappend chains $chain $head [$tail_buffer findITerm A]
+  }
+  return $chains
+}
+
+# Once the tree is built, each chain is walked leaf net by leaf net, from the
+# latest clock arrival to the earliest, and by location within a leaf net. No
+# shift step then goes from an early branch to a later one, which would need
+# hold buffers. The chain keeps its flops, so lengths stay balanced, and a
+# synchronizer stage keeps its follower right behind it.
+#
+# Each chain is given as its number, the net that its first SI hangs on and
+# the pin (an instance pin or a port) that its last QN drives.
+proc scan_reorder { arrival_proc chains } {
+  set steps 0
+  foreach { chain head tail } $chains {
+
+    # units in the order of the chain
+    set units {}
+    set net $head
+    while { [set si [scan_next_si $net]] != "NULL" } {
+      set inst [$si getInst]
+      if { [llength $units] && [scan_is_first_stage [lindex $units end end]] } {
+        lset units end [concat [lindex $units end] [list $inst]]
+      } else {
+        lappend units [list $inst]
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    if { [$tail getNet] != $net } {
+      utl::error FLW 839 "chain $chain does not end at scan_out\[$chain\]"
+    }
+
+    # leaf nets, latest first
+    set leaves [dict create]
+    foreach unit $units {
+      set leaf [[[lindex $unit 0] findITerm CLK] getNet]
+      dict lappend leaves [$leaf getName] $unit
+    }
+    set ranked {}
+    dict for { leaf members } $leaves {
+      set sum 0.0
+      foreach unit $members {
+        set sum [expr { $sum + [$arrival_proc [lindex $unit 0] CLK] }]
+      }
+      lappend ranked [list [expr { $sum / [llength $members] }] $members]
+    }
+    set ordered {}
+    foreach entry [lsort -real -decreasing -index 0 $ranked] {
+      foreach unit [lindex $entry 1] { lappend ordered {*}$unit }
+    }
+
+    # reconnect
+    set net $head
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      set old [$si getNet]
+      if { $old != $net } {
+        $si disconnect
+        $si connect $net
+        scan_drop_unloaded $old
+        incr steps
+      }
+      set net [[$inst findITerm QN] getNet]
+    }
+    $tail disconnect
+    $tail connect $net
+    utl::info FLW 840 "chain $chain: [llength $ordered] flops on [dict size $leaves] leaf nets"
+  }
+  utl::info FLW 841 "$steps scan inputs reconnected"
+}

@@ -107,6 +107,14 @@ proc forest_trim_free_trunk { } {
   }
 }
 
+# an instance by its name without escapes
+proc forest_find_inst { name } {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string map {\\ ""} [$inst getName]] == $name } { return $inst }
+  }
+  utl::error FLW 869 "no instance $name"
+}
+
 proc forest_lane_registers { lane } {
   set registers {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -124,14 +132,25 @@ proc forest_pin_arrival { inst pin } {
   get_property [sta::find_pin [$inst getName]/$pin] arrival_max_rise
 }
 
-# Each SRAM gets a clock buffer of its own, fed from the free tree net of its
+proc forest_distance { first second } {
+  set a [$first getBBox]
+  set b [$second getBBox]
+  expr { (abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) \
+    / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron] }
+}
+
+# Each SRAM gets a clock tap of its own, fed from the free tree net of its
 # lane that puts the SRAM lead ps ahead of the mean of the lane registers at
-# the slow corner. The buffer keeps the 25 fF of the SRAM pin and its wire
-# off the register tree.
+# the slow corner. A buffer beside the tree net's driver keeps the wire to
+# the SRAM off the tree, and a second one beside the SRAM drives its 25 fF
+# clock pin. Driven from the tree side alone, the pin load at the far end of
+# a wire of up to 80 um made the tap's delay range from 40 to 140 ps.
 proc forest_hang_sram_clocks { srams lead } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set buffer_cell BUFx12f_ASAP7_75t_L
+  set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+  set pin_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set ::forest_sram_taps {}
 
   foreach { name old_net } $srams {
@@ -149,53 +168,104 @@ proc forest_hang_sram_clocks { srams lead } {
     foreach register $registers {
       set sum [expr { $sum + [forest_pin_arrival $register CLK] }]
       foreach net [forest_free_nets [$register findITerm CLK]] {
-        dict set candidates [$net getName] $net
+        if { [forest_driver $net] != "NULL" } {
+          dict set candidates [$net getName] $net
+        }
       }
     }
     set mean [expr { $sum / [llength $registers] }]
     set target [expr { $mean - $lead }]
 
-    # A first pick assumes 25 ps through the tap, the second uses what the
-    # first one measured. The buffer stands beside the tree net's driver, so
-    # that the long wire to the SRAM loads the tap and not the tree.
+    # tap buffer, wire, pin buffer
     set clock_pin [$inst findITerm clk]
-    set tap_delay 25.0
-    set buffer "NULL"
+    set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
+    $tap_net setSigType CLOCK
+    set pin_net [odb::dbNet_create $block "${name}_clock_pin"]
+    $pin_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $tap_master "${name}_clock_buffer"]
+    [$buffer findITerm Y] connect $tap_net
+    set pin_buffer [odb::dbInst_create $block $pin_master "${name}_clock_pin_buffer"]
+    [$pin_buffer findITerm A] connect $tap_net
+    [$pin_buffer findITerm Y] connect $pin_net
+    $clock_pin connect $pin_net
+    set pin_box [$clock_pin getBBox]
+    set macro_box [$inst getBBox]
+    if { [$pin_box xMin] + [$pin_box xMax] < [$macro_box xMin] + [$macro_box xMax] } {
+      set x [expr { [$macro_box xMin] - 2 * $dbu }]
+    } else {
+      set x [expr { [$macro_box xMax] + $dbu }]
+    }
+    $pin_buffer setLocation $x [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    $pin_buffer setPlacementStatus PLACED
+
+    # The tree net is the latest one that leaves the SRAM no later than the
+    # target. The tap's delay is taken as a fixed part and 0.2 ps per um
+    # between the tree net's driver and the SRAM, and the fixed part is
+    # measured once.
+    set fixed 40.0
     for { set pass 0 } { $pass < 2 } { incr pass } {
       set best ""
-      set best_error 1e9
+      set best_arrival -1e9
+      set earliest ""
+      set earliest_arrival 1e9
       dict for { net_name net } $candidates {
-        if { [forest_driver $net] == "NULL" } { continue }
-        set error [expr { abs([forest_net_arrival $net] + $tap_delay - $target) }]
-        if { $error < $best_error } {
+        set arrival [forest_net_arrival $net]
+        set reach [expr { $fixed + 0.2 * [forest_distance [[forest_driver $net] getInst] $inst] }]
+        if { $arrival < $earliest_arrival } {
+          set earliest $net
+          set earliest_arrival $arrival
+        }
+        if { $arrival + $reach <= $target + 5.0 && $arrival > $best_arrival } {
           set best $net
-          set best_error $error
+          set best_arrival $arrival
         }
       }
-      if { $buffer == "NULL" } {
-        set tap_net [odb::dbNet_create $block "${name}_clock_tap"]
-        $tap_net setSigType CLOCK
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] "${name}_clock_buffer"]
-        [$buffer findITerm Y] connect $tap_net
-        $clock_pin connect $tap_net
-      } else {
-        [$buffer findITerm A] disconnect
-      }
-      set driver_box [[[forest_driver $best] getInst] getBBox]
+      if { $best == "" } { set best $earliest }
+      set input [$buffer findITerm A]
+      if { [$input getNet] != "NULL" } { $input disconnect }
+      set driver [[forest_driver $best] getInst]
+      set driver_box [$driver getBBox]
       $buffer setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
       $buffer setPlacementStatus PLACED
-      [$buffer findITerm A] connect $best
+      $input connect $best
       estimate_parasitics -placement
-      set tap_delay [expr { [forest_pin_arrival $inst clk] - [forest_net_arrival $best] }]
+      set fixed [expr { [forest_pin_arrival $inst clk] - [forest_net_arrival $best] \
+        - 0.2 * [forest_distance $driver $inst] }]
     }
-    lappend ::forest_sram_taps $name $lane $mean
+
+    # The tree's levels lie 25 to 30 ps apart, so the rest of the gap is
+    # taken up by delay buffers between the tree net and the tap.
+    set delays 0
+    set step 20.0
+    while { $delays < 6 } {
+      set arrival [forest_pin_arrival $inst clk]
+      set count [expr { int(floor(($target - $arrival + 5.0) / $step)) }]
+      if { $count < 1 } { break }
+      for { set k 0 } { $k < $count && $delays < 6 } { incr k } {
+        set input [$buffer findITerm A]
+        set feed [$input getNet]
+        incr delays
+        set delay [odb::dbInst_create $block $delay_master "${name}_clock_delay_$delays"]
+        set delayed [odb::dbNet_create $block "${name}_clock_delayed_$delays"]
+        $delayed setSigType CLOCK
+        $input disconnect
+        [$delay findITerm A] connect $feed
+        [$delay findITerm Y] connect $delayed
+        $input connect $delayed
+        $delay setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
+        $delay setPlacementStatus PLACED
+      }
+      estimate_parasitics -placement
+      set step [expr { max(8.0, ([forest_pin_arrival $inst clk] - $arrival) / $count) }]
+    }
+    lappend ::forest_sram_taps $name $lane $mean $delays
   }
   global_connect
 }
 
 proc forest_report_sram_clocks { } {
   set block [ord::get_db_block]
-  foreach { name lane mean } $::forest_sram_taps {
+  foreach { name lane mean delays } $::forest_sram_taps {
     set inst [$block findInst $name]
     set registers [forest_lane_registers $lane]
     set sum 0.0
@@ -204,8 +274,7 @@ proc forest_report_sram_clocks { } {
     }
     set mean [expr { $sum / [llength $registers] }]
     set arrival [forest_pin_arrival $inst clk]
-    utl::info FLW 865 [format "%s clock %.1f ps, lane %s registers %.1f ps, lead %.1f ps (net %s)" \
-      $name $arrival $lane $mean [expr { $mean - $arrival }] \
-      [[[[$block findInst ${name}_clock_buffer] findITerm A] getNet] getName]]
+    utl::info FLW 865 [format "%s clock %.1f ps, lane %s registers %.1f ps, lead %.1f ps (%d delay buffers)" \
+      $name $arrival $lane $mean [expr { $mean - $arrival }] $delays]
   }
 }

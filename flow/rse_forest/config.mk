@@ -89,6 +89,13 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 endif
 
+# Repair after global route keeps 20% off the slew limit, which a lane net
+# overshot by 6% once extracted.
+ifneq ($(filter do-5%,$(MAKECMDGOALS)),)
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+endif
+
 # global route
 # Detailed routing starts only with no overflow and slack above these floors.
 export POST_GLOBAL_ROUTE_TCL  = $(FOREST_FLOW)/grt_review.tcl

@@ -1,4 +1,4 @@
-FOREST_DIR     := build/rse_forest
+FOREST_DIR     ?= build/rse_forest
 FOREST_RESULTS := $(FOREST_DIR)/results/asap7/rse_forest/base
 FOREST_STAMPS  := $(FOREST_DIR)/stamps
 FOREST_LOGS    := $(FOREST_DIR)/logs/asap7/rse_forest/base
@@ -110,7 +110,7 @@ $(FOREST_DIR)/place.ok: $(FOREST_RESULTS)/3_place.odb $(FOREST_STAMPS)/checks
 # clock tree, with the SRAMs hung on their lanes' register trees
 $(FOREST_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(FOREST_CONFIG) $(addprefix flow/rse_forest/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl \
-	  stage_report.tcl)
+	  stage_report.tcl) flow/common/scan_stitch.tcl flow/common/stage_report.tcl
 
 $(FOREST_RESULTS)/4_cts.odb: $(FOREST_DIR)/place.ok $(FOREST_STAMPS)/cts $(FOREST_STAMPS)/sdc
 	$(call timed,cts,$(FOREST_DIR)) $(FOREST_ORFS) do-4_1_cts do-4_cts
@@ -123,7 +123,7 @@ $(FOREST_DIR)/cts.ok: $(FOREST_RESULTS)/4_cts.odb $(FOREST_STAMPS)/checks
 # global route, judged before detailed routing starts
 $(FOREST_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(FOREST_CONFIG) $(addprefix flow/rse_forest/,grt_review.tcl stage_report.tcl \
-	  route_gate.py)
+	  route_gate.py) flow/common/stage_report.tcl
 
 $(FOREST_RESULTS)/5_1_grt.odb: $(FOREST_DIR)/cts.ok $(FOREST_STAMPS)/route
 	$(call timed,grt,$(FOREST_DIR)) $(FOREST_ORFS) do-5_1_grt
@@ -148,7 +148,8 @@ $(FOREST_DIR)/route.ok: $(FOREST_RESULTS)/5_route.odb
 
 # final database, netlist and GDS
 $(FOREST_STAMPS)/final: FORCE
-	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/final_review.tcl flow/rse_forest/stage_report.tcl
+	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/final_review.tcl flow/rse_forest/stage_report.tcl \
+	  flow/common/stage_report.tcl
 
 $(FOREST_RESULTS)/6_final.odb: $(FOREST_DIR)/route.ok $(FOREST_STAMPS)/final
 	$(call timed,final,$(FOREST_DIR)) $(FOREST_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
