@@ -40,7 +40,13 @@ set apb_scan_out [get_ports {scan_out[23]}]
 # environment
 # Every input, clocks included, comes from a kit buffer in the neighbouring
 # block.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock ports undriven, because
+# write_timing_model would count the buffer's delay into every arc.
+if {[info exists ::timing_model] && $::timing_model} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 # the fetch unit and the APB bridge are adjacent: a register input and a short wire
 set_load 4 [get_ports {doc_ready apb_prdata[*] apb_pready apb_pslverr}]
 # the merge unit is a quadrant away, so the result port drives a repeater and a longer wire

@@ -2,7 +2,7 @@ Rigadoon-RSE integration notes
 ==============================
 
 Rigadoon-RSE is delivered as one hard block, ``rse_cluster``, of about
-260 x 332 um. It takes candidate documents on a 256-bit valid/ready port from
+279 x 343 um. It takes candidate documents on a 256-bit valid/ready port from
 the fetch unit, gives ranked results on a 64-bit valid/ready port to the merge
 unit, and is programmed over APB. Inside it the four cascade stages are
 placed instances of the hardened partition ``rse_forest``, which the chip never

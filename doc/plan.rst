@@ -225,16 +225,21 @@ its abstract leaves those bands open.
 Top floorplan
 -------------
 
-The partitions stand 2 x 2 around a central north-south spine about 44 um
-wide, with the west pair mirrored (MY) so that every partition's ports face
-the spine. Mirroring about the vertical axis keeps every pin at its height.
-The plain channel between the north and south rows is at most 12 um. With
-about 4 um at each core edge the outline is
+The partitions stand 2 x 2 around a central north-south spine, with the west
+pair mirrored (MY) so that every partition's ports face the spine. Mirroring
+about the vertical axis keeps every pin at its height. The plain channel
+between the north and south rows is at most 12 um. The plan set the spine at
+44 um for an estimated 16,000 top cells. The top came out at about 45,000
+placed cells (7,330 um2), and in a 44 um spine the strip beside the SRAMs was
+63% full before the clock tree, whose legalization then failed on 166 cells
+(DPL-0036). The spine is therefore 52 um wide, which puts the same cells at
+about 55% of the free area. With the partition abstract (109.0 x 162.0 um)
+and about 4 um at each core edge the outline is
 
-* width: 4 + 104 + 44 + 104 + 4 = 260 um
-* height: 4 + 156 + 12 + 156 + 4 = 332 um
+* width: 4.3 + 109.0 + 52.5 + 109.0 + 4.3 = 279.2 um
+* height: 4.3 + 162.0 + 10.8 + 162.0 + 4.3 = 343.4 um
 
-which is 1.28 times taller than wide and 0.086 mm2 in area.
+which is 1.23 times taller than wide and 0.096 mm2 in area.
 
 =======================  ==============================================
 Spine, north to south    Contents
@@ -247,7 +252,7 @@ south edge               tag table, result output
 =======================  ==============================================
 
 The queue SRAMs are stacked because side by side they would take about 40 um
-of the 44 um spine with their halos. Stacked, a 16.7 um macro leaves about
+of the spine with their halos. Stacked, a 16.7 um macro leaves about
 27 um beside it for the cascade control and repeaters. The feature bus is
 broadcast from the queue to all four partitions, with a register stage beside
 each partition's ports and a separate ``feat_valid`` for each.
@@ -270,7 +275,7 @@ total                  67                       206 mW
 =====================  =======  ==============  ==========
 
 The SRAM power is a planning figure. Over the whole block it is
-206 mW / 0.086 mm2 = about 2.4 W/mm2. A partition puts 48 mW on its two bands
+206 mW / 0.096 mm2 = about 2.1 W/mm2. A partition puts 48 mW on its two bands
 of about 98 x 43 um each, about 5.7 W/mm2, so the bands set the grid.
 
 The static IR-drop limit is 3% per rail, shared as 0.5% within the partition
@@ -335,7 +340,7 @@ Risks
    * - Partition clock latency against the top's flip-flops and SRAMs
      - Top clock tree balanced to the abstract's latency, checked by flat
        timing.
-   * - IR drop with 64 SRAMs on a 0.086 mm2 block
+   * - IR drop with 64 SRAMs on a 0.096 mm2 block
      - Dense M8 and M9 mesh and a bump pitch derived from the band density,
        checked by IR runs at the floorplan stage.
    * - Cell growth after synthesis (scan, hold and tree buffers)

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("inputs", nargs="*", type=pathlib.Path)
     parser.add_argument("--text", action="append", default=[],
                         help="a setting that counts as an input")
+    parser.add_argument("--data", action="append", default=[], type=pathlib.Path,
+                        help="a file that counts by its content alone, wherever it lies")
     args = parser.parse_args()
 
     digest = hashlib.sha256()
@@ -30,6 +32,12 @@ def main():
             sys.exit(f"stamp: cannot read {path}: {error.strerror}")
         digest.update(str(path).encode() + b"\0")
         digest.update(hashlib.sha256(content).digest())
+    for path in args.data:
+        try:
+            content = path.read_bytes()
+        except OSError as error:
+            sys.exit(f"stamp: cannot read {path}: {error.strerror}")
+        digest.update(b"data\0" + hashlib.sha256(content).digest())
     value = digest.hexdigest() + "\n"
 
     try:

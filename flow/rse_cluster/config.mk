@@ -49,7 +49,7 @@ export ABC_CLOCK_PERIOD_IN_PS  = 888.9
 # east partitions are in um. CLUSTER_TAG_Y is the tag table's height above
 # the core's south edge, and CLUSTER_CHANNEL_REACH how far from the spine
 # the channel between the rows takes cells.
-export CLUSTER_SPINE         = 44
+export CLUSTER_SPINE         = 52
 export CLUSTER_CHANNEL       = 12
 export CLUSTER_EDGE          = 4
 export CLUSTER_SRAM_GAP      = 4.32
@@ -74,3 +74,41 @@ export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_chains.tcl
 export CLUSTER_SYNC_PATTERN  = *meta*
 export CLUSTER_PORT_BUFFER   = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS   = 1
+
+# clock tree
+# The partitions' and SRAMs' clock pins leave the net for the tree builder.
+# After it, the leaves are trimmed to the late end of the registers, the
+# partitions get a branch of their own from the clock port balanced by the
+# insertion delay of their abstract, and each SRAM is hung on the register
+# tree CLUSTER_SRAM_LEAD ps ahead of the registers around it.
+export PRE_CTS_TCL            = $(CLUSTER_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(CLUSTER_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_FLOW_SDC      := $(SDC_FILE)
+export CLUSTER_SRAM_LEAD      = 50
+# BUFx24, the stock choice, took the room that the spine's hold buffers need.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export CLUSTER_BRANCH_CELL    = BUFx12f_ASAP7_75t_L
+export CLUSTER_DELAY_CELL     = BUFx4_ASAP7_75t_L
+export CLUSTER_TAP_REACH      = 40
+# the chains are put in clock order after the tree
+export SCAN_SYNC_PATTERN      = $(CLUSTER_SYNC_PATTERN)
+
+ifneq ($(filter do-4% do-5% do-6%,$(MAKECMDGOALS)),)
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+endif
+
+# global route
+export POST_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/grt_review.tcl
+export CLUSTER_GRT_SETUP_FLOOR = -25
+export CLUSTER_GRT_HOLD_FLOOR  = -5
+
+# finish
+export PRE_FINAL_REPORT_TCL  = $(CLUSTER_FLOW)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL = $(CLUSTER_FLOW)/final_review.tcl
+
+# abstract for the chip
+export CLUSTER_VIEW_SDC = constraints/rse_cluster.abstract.sdc
+FOREST_LIB_TYPICAL ?= $(FOREST_VIEWS)/rse_forest_TC.lib
+export TC_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(FOREST_LIB_TYPICAL)

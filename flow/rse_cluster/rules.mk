@@ -5,6 +5,11 @@ CLUSTER_OUT     := $(CLUSTER_DIR)/$(CLUSTER_VARIANT)
 CLUSTER_STAMPS  := $(CLUSTER_OUT)/stamps
 CLUSTER_CONFIG  := flow/rse_cluster/config.mk
 CLUSTER_THREADS ?= $(THREADS)
+CLUSTER_LOGS    := $(CLUSTER_DIR)/logs/asap7/rse_cluster/$(CLUSTER_VARIANT)
+CLUSTER_REPORTS := $(CLUSTER_DIR)/reports/asap7/rse_cluster/$(CLUSTER_VARIANT)
+
+# a setting of config.mk, for recipes outside the flow
+cluster_setting = $(shell sed -nE 's/^export +$(1) *:?= *//p' $(CLUSTER_CONFIG))
 
 # rse_forest is read from its abstract. Its own RTL stays out, because its
 # SRAM wrappers name macros that the top does not load.
@@ -40,21 +45,30 @@ cluster-place: $(CLUSTER_OUT)/place_timing.rpt
 cluster-ir: $(CLUSTER_OUT)/ir.rpt
 
 # content stamps
-$(CLUSTER_STAMPS)/synth: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) $(CLUSTER_RTL) $(CLUSTER_VIEWS) \
+# The stages up to placement read config.mk only as far as its clock tree
+# section, so that settings of later stages don't rebuild them.
+CLUSTER_PLACE_CONFIG := $(CLUSTER_STAMPS)/config_place.mk
+
+$(CLUSTER_PLACE_CONFIG): FORCE
+	@mkdir -p $(@D)
+	@sed '/^# clock tree$$/,$$d' $(CLUSTER_CONFIG) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CLUSTER_STAMPS)/synth: $(CLUSTER_PLACE_CONFIG) FORCE
+	@$(STAMP) $@ $(CLUSTER_PLACE_CONFIG) $(CLUSTER_RTL) $(addprefix --data ,$(CLUSTER_VIEWS)) \
 	  --text "$(ORFS_DONT_USE)"
 
 $(CLUSTER_STAMPS)/sdc: FORCE
 	@$(STAMP) $@ $(CLUSTER_SDC)
 
-$(CLUSTER_STAMPS)/floorplan: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/outline.tcl flow/rse_cluster/io.tcl \
+$(CLUSTER_STAMPS)/floorplan: $(CLUSTER_PLACE_CONFIG) FORCE
+	@$(STAMP) $@ $(CLUSTER_PLACE_CONFIG) flow/rse_cluster/outline.tcl flow/rse_cluster/io.tcl \
 	  flow/rse_cluster/floorplan.tcl flow/rse_cluster/channel.tcl flow/rse_cluster/pdn.tcl \
 	  flow/common/scan_replace.tcl \
 	  --text "$(CLUSTER_SETTINGS)"
 
-$(CLUSTER_STAMPS)/place: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/scan_chains.tcl
+$(CLUSTER_STAMPS)/place: $(CLUSTER_PLACE_CONFIG) FORCE
+	@$(STAMP) $@ $(CLUSTER_PLACE_CONFIG) flow/rse_cluster/scan_chains.tcl
 
 $(CLUSTER_VIEWS):
 	@echo "missing partition view $@: set FOREST_VIEWS to the folder of the rse_forest abstract" >&2
@@ -88,19 +102,83 @@ $(CLUSTER_OUT)/ir.rpt: $(CLUSTER_RESULTS)/2_floorplan.odb flow/rse_cluster/ir.tc
 	  IR_PAD=$(IR_PAD) IR_PITCHES="$(IR_PITCHES)" IR_SOURCE_PITCH=$(IR_SOURCE_PITCH)
 
 # placement, with the scan chains stitched after global placement
-$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_STAMPS)/place
+$(CLUSTER_RESULTS)/3_5_place_dp.odb: $(CLUSTER_RESULTS)/2_floorplan.odb $(CLUSTER_STAMPS)/place
 	$(call timed,place,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop \
-	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	  do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc
 
-# setup repair at placement, ahead of the clock tree
-$(CLUSTER_RESULTS)/3_6_place_repair_timing.odb: $(CLUSTER_RESULTS)/3_place.odb
+# Setup is repaired once more at placement, and the clock tree starts from
+# the repaired database, which saves repair passes after the tree.
+$(CLUSTER_RESULTS)/3_place.odb: $(CLUSTER_RESULTS)/3_5_place_dp.odb
 	$(call timed,place-repair,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-3_6_place_repair_timing
+	cp $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb $@
 
-$(CLUSTER_OUT)/place_timing.rpt: $(CLUSTER_RESULTS)/3_6_place_repair_timing.odb flow/rse_cluster/report.tcl
-	$(call CLUSTER_RUN,flow/rse_cluster/report.tcl,place_report) REPORT_ODB=3_place.odb \
-	  REPORT_FILE=$(CLUSTER_OUT)/place_unrepaired_timing.rpt
+$(CLUSTER_OUT)/place_timing.rpt: $(CLUSTER_RESULTS)/3_place.odb flow/rse_cluster/report.tcl
+	$(call CLUSTER_RUN,flow/rse_cluster/report.tcl,place_report) REPORT_ODB=3_5_place_dp.odb \
+	  REPORT_SDC=3_place.sdc REPORT_FILE=$(CLUSTER_OUT)/place_unrepaired_timing.rpt
 	$(call CLUSTER_RUN,flow/rse_cluster/report.tcl,place_repaired_report) \
-	  REPORT_ODB=3_6_place_repair_timing.odb REPORT_SDC=3_place.sdc REPORT_FILE=$@
+	  REPORT_ODB=3_place.odb REPORT_FILE=$@
+
+# clock tree, with the partitions balanced by their abstract's insertion
+# delay and the SRAMs hung on the register tree
+$(CLUSTER_STAMPS)/cts: FORCE
+	@$(STAMP) $@ $(CLUSTER_CONFIG) $(addprefix flow/rse_cluster/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl) \
+	  flow/common/stage_report.tcl
+
+$(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_STAMPS)/cts $(CLUSTER_STAMPS)/sdc
+	$(call timed,cts,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-4_1_cts do-4_cts
+
+$(CLUSTER_OUT)/cts.ok: $(CLUSTER_RESULTS)/4_cts.odb
+	cp $(CLUSTER_REPORTS)/cluster_cts.rpt $(CLUSTER_OUT)/cts_report.rpt
+	grep "FLW-087[24]" $(CLUSTER_LOGS)/4_1_cts.log | tee $(CLUSTER_OUT)/sram_clocks.rpt
+	touch $@
+
+# global route, judged before detailed routing starts
+$(CLUSTER_STAMPS)/route: FORCE
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/grt_review.tcl flow/common/stage_report.tcl \
+	  flow/rse_forest/route_gate.py
+
+$(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_OUT)/cts.ok $(CLUSTER_STAMPS)/route
+	$(call timed,grt,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-5_1_grt
+
+$(CLUSTER_OUT)/grt.ok: $(CLUSTER_RESULTS)/5_1_grt.odb
+	cp $(CLUSTER_REPORTS)/cluster_grt.rpt $(CLUSTER_OUT)/grt_report.rpt
+	cp $(CLUSTER_REPORTS)/cluster_congestion.png $(CLUSTER_OUT)/grt_congestion.png
+	$(PYTHON) flow/rse_forest/route_gate.py $(CLUSTER_LOGS)/5_1_grt.log $(CLUSTER_OUT)/grt_report.rpt \
+	  --setup-floor $(call cluster_setting,CLUSTER_GRT_SETUP_FLOOR) \
+	  --hold-floor $(call cluster_setting,CLUSTER_GRT_HOLD_FLOOR) | tee $(CLUSTER_OUT)/grt_gate.rpt
+	touch $@
+
+# detailed route and fill cells
+$(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_OUT)/grt.ok
+	$(call timed,route,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(CLUSTER_OUT)/route.ok: $(CLUSTER_RESULTS)/5_route.odb
+	@markers=$$(grep -c "^violation type" $(CLUSTER_REPORTS)/5_route_drc.rpt || true); \
+	  echo "detailed route: $$markers violations" | tee $(CLUSTER_OUT)/route_drc.rpt; \
+	  test "$$markers" = 0
+	touch $@
+
+# final database, netlist and GDS
+$(CLUSTER_STAMPS)/final: FORCE
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/final_prepare.tcl flow/rse_cluster/final_review.tcl \
+	  flow/common/stage_report.tcl
+
+$(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_OUT)/route.ok $(CLUSTER_STAMPS)/final
+	$(call timed,final,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb
+	$(call timed,gds,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-gds
+
+$(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
+	cp $(CLUSTER_REPORTS)/cluster_final.rpt $(CLUSTER_OUT)/final_report.rpt
+	ls -l $(CLUSTER_RESULTS)/6_final.odb $(CLUSTER_RESULTS)/6_final.gds $(CLUSTER_RESULTS)/6_final.v
+	touch $@
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final
+cluster-cts: $(CLUSTER_OUT)/cts.ok
+cluster-grt: $(CLUSTER_OUT)/grt.ok
+cluster-route: $(CLUSTER_OUT)/route.ok
+cluster-final: $(CLUSTER_OUT)/final.ok
 
 cluster-early: $(CLUSTER_RESULTS)/1_synth.odb
 	signoff run signoff/rse_cluster.toml --early $(CLUSTER_RESULTS)/1_2_yosys.v --out $(CLUSTER_OUT)/early
@@ -139,3 +217,31 @@ cluster-ports-synth: $(CLUSTER_PORTS_RESULTS)/1_2_yosys.v
 cluster-ports-early: $(CLUSTER_PORTS_RESULTS)/1_2_yosys.v
 	signoff run signoff/rse_cluster.toml --early $< -D forest=$(CLUSTER_DIR)/ports/none \
 	  --out build/signoff-ci/rse_cluster.early
+
+# the external delays that the top gives each partition port group, at each
+# instance, with extracted parasitics once the top is routed
+CLUSTER_BUDGET_STAGE ?= 6_final
+.PHONY: cluster-budgets
+cluster-budgets: $(CLUSTER_RESULTS)/$(CLUSTER_BUDGET_STAGE).odb flow/rse_cluster/budgets.tcl
+	$(call CLUSTER_RUN,flow/rse_cluster/budgets.tcl,budgets) BUDGET_ODB=$(CLUSTER_BUDGET_STAGE).odb \
+	  BUDGET_SPEF=$(if $(filter 6_final,$(CLUSTER_BUDGET_STAGE)),$(CLUSTER_RESULTS)/6_final.spef) \
+	  BUDGET_REPORT=$(CLUSTER_OUT)/budgets_$(CLUSTER_BUDGET_STAGE).rpt
+	cat $(CLUSTER_OUT)/budgets_$(CLUSTER_BUDGET_STAGE).rpt
+
+# abstract for the chip: LEF, and Liberty in one session a corner
+CLUSTER_ABSTRACT := $(CLUSTER_OUT)/abstract
+
+$(CLUSTER_STAMPS)/abstract: FORCE
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/abstract_lef.tcl flow/rse_cluster/abstract_lib.tcl \
+	  constraints/rse_cluster.abstract.sdc
+
+$(CLUSTER_OUT)/abstract.ok: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/abstract $(CLUSTER_STAMPS)/sdc
+	mkdir -p $(CLUSTER_ABSTRACT)
+	$(call CLUSTER_RUN,flow/rse_cluster/abstract_lef.tcl,abstract_lef) CLUSTER_ABSTRACT_DIR=$(CLUSTER_ABSTRACT)
+	$(foreach corner,WC BC TC,$(call CLUSTER_RUN,flow/rse_cluster/abstract_lib.tcl,abstract_$(corner)) \
+	  CORNERS=$(corner) CLUSTER_ABSTRACT_DIR=$(CLUSTER_ABSTRACT) && ) true
+	ls -l $(CLUSTER_ABSTRACT)
+	touch $@
+
+.PHONY: cluster-abstract
+cluster-abstract: $(CLUSTER_OUT)/abstract.ok

@@ -1,0 +1,27 @@
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 at 19.
+set_wire_rc -clock -layer M5
+
+# macro clock pins off the tree
+# The tree builder puts the partitions, the SRAMs and the clock gates on one
+# macro tree and balances it against the registers with chains of delay
+# buffers, which took the top's registers to 28 levels and 100 ps of skew.
+# The partitions get a branch of their own from the clock port, and the SRAMs
+# are hung on the register tree, once the tree is built.
+set ::cluster_sram_clocks {}
+set ::cluster_forest_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } { continue }
+  set clock_pin [$inst findITerm clk]
+  if { [$clock_pin getNet] == "NULL" } {
+    utl::error FLW 871 "[$inst getName] has no clock"
+  }
+  if { [$master getName] == "rse_forest" } {
+    lappend ::cluster_forest_clocks [$inst getName]
+  } else {
+    lappend ::cluster_sram_clocks [$inst getName]
+  }
+  $clock_pin disconnect
+}
+utl::info FLW 872 "[llength $::cluster_forest_clocks] partition and [llength $::cluster_sram_clocks] SRAM clock pins taken off the tree"
