@@ -3,6 +3,9 @@
 include flow/common/common.mk
 include flow/rse_forest/rules.mk
 include flow/rse_cluster/rules.mk
+include flow/common/own_checks.mk
+include flow/common/scan_shift.mk
+include flow/common/flat_timing.mk
 
 # checks run by CI (make test); each step's log is in build/test
 TEST_STEPS := test-model test-cases test-xcheck test-function forest-place forest-check test-forest-early \
@@ -44,3 +47,48 @@ test-cluster-function:
 test-forest-early: $(FOREST_DIR)/place.ok
 	signoff run signoff/rse_forest.toml --early $(FOREST_RESULTS)/3_place.odb \
 	  --out build/signoff-ci/rse_forest.early
+
+# hand-off views of both levels
+# The partition's views are those that the top was built on.
+HANDOFF := build/handoff
+
+.PHONY: handoff
+handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rse_forest $(HANDOFF)/rse_cluster
+	cp $(FOREST_RESULTS)/6_final.gds $(HANDOFF)/rse_forest/rse_forest.gds
+	cp $(FOREST_RESULTS)/6_final.v $(HANDOFF)/rse_forest/rse_forest.v
+	cp $(FOREST_RESULTS)/6_final.spef $(HANDOFF)/rse_forest/rse_forest.spef
+	cp $(FOREST_ABSTRACT)/rse_forest.lef $(FOREST_ABSTRACT)/rse_forest_*.lib $(HANDOFF)/rse_forest/
+	cp constraints/rse_forest.common.sdc constraints/rse_forest.func.sdc constraints/rse_forest.shift.sdc \
+	  $(HANDOFF)/rse_forest/
+	cp $(CLUSTER_RESULTS)/6_final.gds $(HANDOFF)/rse_cluster/rse_cluster.gds
+	cp $(CLUSTER_RESULTS)/6_final.v $(HANDOFF)/rse_cluster/rse_cluster.v
+	cp $(CLUSTER_RESULTS)/6_final.spef $(HANDOFF)/rse_cluster/rse_cluster.spef
+	cp $(CLUSTER_ABSTRACT)/rse_cluster.lef $(CLUSTER_ABSTRACT)/rse_cluster_*.lib $(HANDOFF)/rse_cluster/
+	cp constraints/rse_cluster.func.sdc constraints/rse_cluster.shift.sdc $(HANDOFF)/rse_cluster/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	ls -lR $(HANDOFF)
+
+# full build and sign-off of both levels from a clean checkout
+# The top is built by a second make once the partition's abstract exists,
+# because the top's rules pick the partition views when they are read.
+SIGNOFF_STEPS := signoff-build-forest signoff-build-cluster signoff-forest signoff-cluster \
+  test-xcheck forest-check scan-shift-forest scan-shift-cluster flat-timing \
+  clock-report-forest clock-report-cluster vt-share-forest vt-share-cluster handoff
+
+.PHONY: signoff signoff-build-forest signoff-build-cluster signoff-forest signoff-cluster
+signoff:
+	TEST_LOG_DIR=build/signoff-all scripts/run_tests.sh $(SIGNOFF_STEPS)
+
+signoff-build-forest:
+	$(MAKE) --no-print-directory forest-final forest-abstract
+
+signoff-build-cluster:
+	$(MAKE) --no-print-directory cluster-final cluster-abstract FOREST_VIEWS=$(FOREST_DIR)/abstract
+
+signoff-forest:
+	signoff run signoff/rse_forest.toml -j $(THREADS) --out build/signoff/rse_forest
+
+signoff-cluster:
+	signoff run signoff/rse_cluster.toml -j $(THREADS) --out build/signoff/rse_cluster

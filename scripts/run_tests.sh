@@ -3,7 +3,7 @@
 # one line 'test: N passed, N failed'. Usage: scripts/run_tests.sh STEP ...
 set -uo pipefail
 
-log_dir=build/test
+log_dir=${TEST_LOG_DIR:-build/test}
 mkdir -p "$log_dir"
 
 passed=0
