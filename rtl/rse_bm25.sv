@@ -20,13 +20,18 @@ module rse_bm25 (
   logic [63:0]  frequency_q;
   logic         header_valid;
 
+  logic [25:0]  slice        [8];
+  logic         slice_valid;
   logic [27:0]  product      [4];
   logic         product_valid;
   logic [31:0]  product_low;
   logic [31:0]  product_high;
   logic         pair_valid;
+  logic [63:0]  frequency_hold;
 
   logic [39:0]  length_product;
+  logic [39:0]  length_sum;
+  logic         sum_valid;
   logic [24:0]  k_sum;
   logic [19:0]  k_value;
   logic         k_clock;
@@ -74,10 +79,17 @@ module rse_bm25 (
     frequency_q <= frequency;
   end
 
-  // length times C1, four partial products, then two pair sums
+  // length times C1: eight two-bit slices, four sums of two, two pair sums
+  // and the whole, one adder level a cycle
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 8; j++) begin
+      slice[j] <= c1 * length_q[2*j +: 2];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      product[j] <= c1 * length_q[4*j +: 4];
+      product[j] <= {2'd0, slice[2*j]} + {slice[2*j+1], 2'd0};
     end
   end
 
@@ -86,16 +98,21 @@ module rse_bm25 (
     product_high <= {4'd0, product[2]} + {product[3], 4'd0};
   end
 
-  // K for the document
   assign length_product = {8'd0, product_low} + {product_high, 8'd0};
-  assign k_sum          = {13'd0, c0} + {1'b0, length_product[39:16]};
-  assign k_value        = (k_sum > 25'h0fffff) ? 20'hfffff : k_sum[19:0];
+
+  always_ff @(posedge clk) begin
+    length_sum <= length_product;
+  end
+
+  // K for the document
+  assign k_sum   = {13'd0, c0} + {1'b0, length_sum[39:16]};
+  assign k_value = (k_sum > 25'h0fffff) ? 20'hfffff : k_sum[19:0];
 
   // Pairs of terms leave over four cycles. Documents are at least four cycles
   // apart, so K and the frequencies are reloaded only after the last pair.
   rse_clock_gate u_k_gate (
     .clk       (clk),
-    .enable    (pair_valid),
+    .enable    (sum_valid),
     .scan_en   (scan_en),
     .gated_clk (k_clock)
   );
@@ -104,9 +121,17 @@ module rse_bm25 (
     k_q <= k_value;
   end
 
+  // The next document's header can be taken in the cycle after the pair
+  // sums, so the frequencies are held here until K is ready.
   always_ff @(posedge clk) begin
     if (pair_valid) begin
-      term_frequency <= frequency_q;
+      frequency_hold <= frequency_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid) begin
+      term_frequency <= frequency_hold;
     end else begin
       term_frequency <= {16'd0, term_frequency[63:16]};
     end
@@ -115,15 +140,19 @@ module rse_bm25 (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       header_valid  <= 1'b0;
+      slice_valid   <= 1'b0;
       product_valid <= 1'b0;
       pair_valid    <= 1'b0;
+      sum_valid     <= 1'b0;
       issue_active  <= 1'b0;
       issue_phase   <= 2'd0;
     end else begin
       header_valid  <= start;
-      product_valid <= header_valid;
+      slice_valid   <= header_valid;
+      product_valid <= slice_valid;
       pair_valid    <= product_valid;
-      if (pair_valid) begin
+      sum_valid     <= pair_valid;
+      if (sum_valid) begin
         issue_active <= 1'b1;
         issue_phase  <= 2'd0;
       end else if (issue_active) begin
