@@ -34,17 +34,19 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port budgets
-# These are first estimates until the top floorplan sets them. The feature
-# inputs come from a register stage beside the partition's pins, and rst_n is
-# the top's registered reset.
+# The derivation from the top floorplan and its revision from flat timing are
+# in the plan. The feature inputs come from a register stage beside the
+# partition's pins and rst_n from the top's reset register. The minimum
+# delays are negative because at FF the top's register stages can change
+# their outputs up to 24 ps before the partition's registers are clocked.
 set feature_input_max 300
-set feature_input_min 0
+set feature_input_min -30
 # the results go to capture registers 20 to 60 um away in the top's spine
 set result_output_max 400
-set result_output_min 0
+set result_output_min -30
 # scan ports belong to chains of the top and scale with the shift clock
 set scan_input_max  [expr {0.3 * $clock_period}]
-set scan_input_min  0
+set scan_input_min  -30
 set scan_output_max [expr {0.4 * $clock_period}]
 set scan_output_min 0
 

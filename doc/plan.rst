@@ -307,9 +307,64 @@ The partition's port budgets are derived from the top floorplan. For each
 partition interface the path from the spine register beside the partition to
 the partition's port register is taken at the worst of the four placements and
 both orientations, so that one set of budgets serves every instance. The set is
-revised once from flat timing, which reads both levels' final netlists and
-parasitics in one session. The figures follow from the first placed top and
-are recorded with it.
+revised once from flat timing, which reads both levels' netlists and
+parasitics in one session.
+
+Every partition input is driven from a top register in the spine: the feature
+bus stage beside the partition's west or east edge, and the core reset
+register for ``rst_n``. Every output is captured by a spine register beside
+the partition. The external delay of an input is the arrival at the
+partition's pin less the clock arrival at the partition's registers, which
+the top places at its pin's arrival plus the insertion delay of the abstract.
+``flow/rse_cluster/budgets.tcl`` (``make cluster-budgets``) measures it at
+each instance. At the top's clock-tree stage (placement parasitics,
+runs/cluster-cts-1.rst) the worst instance gave:
+
+===================  ============================  ================  =============
+Interface            Worst instance                Measured          First budget
+===================  ============================  ================  =============
+feature inputs       ``u_forest3`` (south-east)    215.9 ps          300 ps
+``rst_n``            ``u_forest3``                 380.4 ps          300 ps
+results              ``u_forest0`` (north-west)    254.5 ps          400 ps
+===================  ============================  ================  =============
+
+The south row is furthest from the spine's feature-bus source and the north
+row from the result capture, so no single placement sets every budget. The
+maximum budgets keep their first values, which cover the measured delays with
+at least 44 ps to spare in flat timing, except ``rst_n``, whose synchronous
+reset paths inside the partition have more than 100 ps of slack at the
+measured 380 ps.
+
+The first budgets had minimum delays of 0. Flat timing of the routed
+partition of forest-route-2 in the top's clock-tree database showed that at
+FF the top's spine registers can change their outputs before the partition's
+registers are clocked, because the partition clock branch is wire-dominated
+and slows less from SS to FF than the register tree:
+
+========================  ===============  =================  =================
+Flat timing, hold at FF   ``u_forest0``    ``u_forest1``      ``u_forest2``
+========================  ===============  =================  =================
+into the instance         +59.2 ps         +70.6 ps           -22.7 ps
+out of the instance       -22.7 ps         -23.6 ps           +3.6 ps
+========================  ===============  =================  =================
+
+``u_forest3`` gave -6.5 ps into and +35.2 ps out. Setup of every boundary path
+met with 44 ps or more at SS. The revised budgets set the minimum input and
+output delays to -30 ps, which covers the worst of these misses (-23.6 ps) with
+6 ps to spare. The maximum budgets are unchanged:
+
+===================  ======================  ======================
+Budget               First                   Revised
+===================  ======================  ======================
+inputs, maximum      300 ps                  300 ps
+inputs, minimum      0 ps                    -30 ps
+outputs, maximum     400 ps                  400 ps
+outputs, minimum     0 ps                    -30 ps
+scan inputs          30% of the period, 0    30% of the period, -30 ps
+===================  ======================  ======================
+
+The flat slacks after the revision are recorded in runs/ with the run that
+built the partition on the revised budgets.
 
 The top's clock tree is balanced to the clock latency in the partition's
 abstract, and flat timing checks the result.

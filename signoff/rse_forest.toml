@@ -6,21 +6,21 @@ synth = "build/rse_forest/results/asap7/rse_forest/base/1_2_yosys.v"
 odb = "build/rse_forest/results/asap7/rse_forest/base/6_final.odb"
 gds = "build/rse_forest/results/asap7/rse_forest/base/6_final.gds"
 
-# port budgets, as the SDC sets them until the top floorplan gives its own
+# port budgets, as the SDC sets them after the revision from flat timing
 [[timing.port]]
 name = "feat_*"
 modes = ["func"]
-input_ns = [0.0, 0.3]
+input_ns = [-0.03, 0.3]
 
 [[timing.port]]
 name = "score_*"
 modes = ["func"]
-output_ns = [0.0, 0.4]
+output_ns = [-0.03, 0.4]
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_pct = [0, 30]
+input_pct = [-0.3, 30]
 output_pct = [0, 40]
 
 [[timing.port]]

@@ -195,7 +195,13 @@ proc forest_hang_sram_clocks { srams lead } {
     } else {
       set x [expr { [$macro_box xMax] + $dbu }]
     }
-    $pin_buffer setLocation $x [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    # Rows at the core's north and south edges are fed from one side only,
+    # and a pin buffer there dropped 0.61% (forest-route-2), so it stays
+    # 6 um inside them.
+    set core [$block getCoreArea]
+    set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set y [expr { min(max($y, [$core yMin] + 6 * $dbu), [$core yMax] - 6 * $dbu) }]
+    $pin_buffer setLocation $x $y
     $pin_buffer setPlacementStatus PLACED
 
     # The tree net is the latest one that leaves the SRAM no later than the
