@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 forest = "build/rse_forest/abstract"
+partition_gds = "build/rse_forest/results/asap7/rse_forest/base/6_final.gds"
+variant = "base"
 
 [files]
-synth = "build/rse_cluster/results/asap7/rse_cluster/base/1_2_yosys.v"
-odb = "build/rse_cluster/results/asap7/rse_cluster/base/6_final.odb"
-gds = "build/rse_cluster/results/asap7/rse_cluster/base/6_final.gds"
+synth = "build/rse_cluster/results/asap7/rse_cluster/$variant/1_2_yosys.v"
+odb = "build/rse_cluster/results/asap7/rse_cluster/$variant/6_final.odb"
+gds = "build/rse_cluster/results/asap7/rse_cluster/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -81,7 +83,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "rse_forest"
 lef = "$forest/rse_forest.lef"
-gds = "build/rse_forest/results/asap7/rse_forest/base/6_final.gds"
+gds = "$partition_gds"
 lib = { slow = "$forest/rse_forest_WC.lib", typical = "$forest/rse_forest_TC.lib", fast = "$forest/rse_forest_BC.lib" }
 
 # resets

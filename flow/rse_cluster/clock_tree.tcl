@@ -49,7 +49,7 @@ proc cluster_sram_registers { name } {
   set registers [dict create]
   foreach cell [concat [get_fanin -to $inputs -startpoints_only -flat -only_cells] \
       [get_fanout -from $outputs -endpoints_only -flat -only_cells]] {
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     if { $inst != "NULL" && [string match SDFH* [[$inst getMaster] getName]] } {
       dict set registers [$inst getName] $inst
     }
@@ -131,9 +131,11 @@ proc cluster_report_sram_clocks { } {
 # A delay buffer between a net and all of its loads, placed at x y (dbu).
 proc cluster_insert_delay { net x y } {
   set block [ord::get_db_block]
+  # Nets and instances get different names, because SPEF reads name:node as
+  # a pin where an instance of that name exists.
   set name "clock_delay_[incr ::cluster_delay_count]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLUSTER_DELAY_CELL)] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
@@ -287,7 +289,7 @@ proc cluster_forest_branch { forests insertion } {
       incr x [expr { ([$box xMin] + [$box xMax]) / 2 / [llength $pins] }]
       incr y [expr { ([$box yMin] + [$box yMax]) / 2 / [llength $pins] }]
     }
-    set buffer [odb::dbInst_create $block $master forest_clock_$row]
+    set buffer [odb::dbInst_create $block $master forest_clock_${row}_buffer]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $root_net

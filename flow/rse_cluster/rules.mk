@@ -133,6 +133,8 @@ $(CLUSTER_OUT)/cts.ok: $(CLUSTER_RESULTS)/4_cts.odb
 	touch $@
 
 # global route, judged before detailed routing starts
+# A floor given on the command line stands for a run that must reach GDS
+# with a known miss, and its record says so.
 $(CLUSTER_STAMPS)/route: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/grt_review.tcl flow/common/stage_report.tcl \
 	  flow/rse_forest/route_gate.py
@@ -144,8 +146,9 @@ $(CLUSTER_OUT)/grt.ok: $(CLUSTER_RESULTS)/5_1_grt.odb
 	cp $(CLUSTER_REPORTS)/cluster_grt.rpt $(CLUSTER_OUT)/grt_report.rpt
 	cp $(CLUSTER_REPORTS)/cluster_congestion.png $(CLUSTER_OUT)/grt_congestion.png
 	$(PYTHON) flow/rse_forest/route_gate.py $(CLUSTER_LOGS)/5_1_grt.log $(CLUSTER_OUT)/grt_report.rpt \
-	  --setup-floor $(call cluster_setting,CLUSTER_GRT_SETUP_FLOOR) \
-	  --hold-floor $(call cluster_setting,CLUSTER_GRT_HOLD_FLOOR) | tee $(CLUSTER_OUT)/grt_gate.rpt
+	  --setup-floor $(or $(CLUSTER_GRT_SETUP_FLOOR),$(call cluster_setting,CLUSTER_GRT_SETUP_FLOOR)) \
+	  --hold-floor $(or $(CLUSTER_GRT_HOLD_FLOOR),$(call cluster_setting,CLUSTER_GRT_HOLD_FLOOR)) \
+	  | tee $(CLUSTER_OUT)/grt_gate.rpt
 	touch $@
 
 # detailed route and fill cells
