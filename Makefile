@@ -35,12 +35,12 @@ test-function:
 	$(MAKE) --no-print-directory -j 2 test-forest-function test-cluster-function
 
 test-forest-function:
-	signoff run signoff/rse_forest.toml --only lock,design,bench,mutants --out build/signoff-ci/rse_forest \
+	signoff run signoff/rse_forest.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rse_forest \
 	  > build/test/forest-function.log 2>&1 || (cat build/test/forest-function.log; false)
 	cat build/test/forest-function.log
 
 test-cluster-function:
-	signoff run signoff/rse_cluster.toml --only lock,design,bench,mutants --out build/signoff-ci/rse_cluster \
+	signoff run signoff/rse_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rse_cluster \
 	  > build/test/cluster-function.log 2>&1 || (cat build/test/cluster-function.log; false)
 	cat build/test/cluster-function.log
 
@@ -91,4 +91,4 @@ signoff-forest:
 	signoff run signoff/rse_forest.toml -j $(THREADS) --out build/signoff/rse_forest
 
 signoff-cluster:
-	signoff run signoff/rse_cluster.toml -j $(THREADS) --out build/signoff/rse_cluster
+	signoff run signoff/rse_cluster.toml -j $(THREADS) -D variant=$(CLUSTER_VARIANT) --out build/signoff/rse_cluster

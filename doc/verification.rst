@@ -128,8 +128,8 @@ covered by ``back_to_back``.
        and long periodic stalls.
      - R7
 
-R8 to R12 are covered by flow runs, not by the testbench, and the scan shift
-simulation named in R5 has not been run.
+R8 to R12 are covered by flow runs, not by the testbench. The scan shift
+simulation named in R5 is the one described under "Scan shift simulation".
 
 Figures
 ~~~~~~~
@@ -649,13 +649,24 @@ Open points of these checks:
 - Only the first clock at a pin is read, which is enough for the functional
   mode of both levels. Latches and clock gates are not counted as registers.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 4aca62d, whose change to the BM25 K computation
+was the last that the first layout runs of both levels called for (setup at
+the top's clock-tree stage, runs/cluster-cts-1.rst). From then on an RTL
+change needs a reason from a report, a review or a failing test, stated in its
+commit, and CI runs coverage beside the testbench and the mutants.
+
 Known weaknesses and checks not run
 -----------------------------------
 
 - Verilator is two-state, and unknown values are seen only in the four-state
   simulation, which covers resets and APB traffic but sends no documents.
 - The four-state simulation runs on the Yosys elaboration, not on the RTL text.
-- Gate-level simulation has not been run, because no netlist was available.
+- Gate-level simulation of the function has not been run. The only
+  gate-level simulation is the scan shift, which has no delays and simulates
+  no capture.
 - The watchdog is 100 us of simulated time, about five times the longest run
   at 888.9 ps (``prune``, 21,407 cycles). A run at a clock period above about
   4.5 ns would reach it, so slower runs need ``+timeout_us``.
@@ -664,7 +675,7 @@ Known weaknesses and checks not run
   states. A write to an unused address is then not refused, although it
   changes nothing, and the testbench records ``pslverr`` without checking it.
 - The hand-off assertion has not been seen to fire on a faulty design.
-- Counter wrap at 2^32, scan shift and ``scan_en`` raised in functional
-  operation are not simulated.
+- Counter wrap at 2^32 and ``scan_en`` raised in functional operation are
+  not simulated.
 - Cluster survivor 103, cluster mutant 104 and partition survivor 104 rest on
   the reasoning above, not on a formal proof.
