@@ -99,7 +99,8 @@ or a missed target, and low when the fault is narrow or its effect is small.
      - high
      - 13 um leaf channels, one write-data bus per band, and the top's third
        of M6 spread as evenly spaced bands over the whole partition.
-     - partition global route, congestion map in runs/
+     - partition global route without overflow and its congestion map
+       (runs/forest-route-1.rst, runs/forest-route-2.rst)
    * - R9
      - The derated SRAM hold of 55 ps exceeds an SDFHx1's clock-to-output at
        FF, which needs hold buffers on every SRAM input (about 4,600 cells a
@@ -108,7 +109,8 @@ or a missed target, and low when the fault is narrow or its effect is small.
      - Each lane's SRAM clock pins on the lane's register tree about 50 ps
        early. Cycle A gains 50 ps and cycle B gives it up.
      - routed node-loop timing at SS and FF, with the hold buffer count of
-       each run
+       each run (runs/forest-route-1.rst: 4,718 hold buffers, leads 21 to
+       107 ps; runs/forest-route-2.rst: 1,761, leads 45 to 62 ps)
    * - R10
      - 206 mW of SRAM on 0.086 mm2 (about 6 W/mm2 over the SRAM bands) with
        one feed point per bump at a 50 um pitch exceeds the top's IR share,
@@ -117,7 +119,9 @@ or a missed target, and low when the fault is narrow or its effect is small.
      - 0.5% to the partition and 2.5% to the top, feed points spread over
        each bump pad, and a bump pitch per rail derived from the band density
        (about 36 um or less).
-     - IR at the floorplan stage of both levels, IR at sign-off
+     - IR at the floorplan stage of both levels (runs/cluster-place-1.rst),
+       IR at sign-off of the partition (runs/forest-route-2.rst) and of the
+       top (runs/cluster-route-1.rst)
    * - R11
      - ``LANES`` chosen on the synthesized count ignores the cells added
        after synthesis, reaches 10, and gives 83 SRAMs, about 150,000 cells
@@ -132,7 +136,8 @@ or a missed target, and low when the fault is narrow or its effect is small.
        and leave no room for the cascade control and repeaters.
      - low
      - Queue SRAMs stacked north-south at mid height.
-     - top placement picture, hand-off timing of every stage pair
+     - top placement picture, flat timing of the paths into and out of
+       every instance, near and far row (runs/cluster-route-1.rst)
    * - R13
      - An apply waits for BM25 and the cascade to be empty, which never
        happens while documents keep arriving, so a new query never takes

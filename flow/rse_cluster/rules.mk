@@ -235,14 +235,14 @@ cluster-budgets: $(CLUSTER_RESULTS)/$(CLUSTER_BUDGET_STAGE).odb flow/rse_cluster
 CLUSTER_ABSTRACT := $(CLUSTER_OUT)/abstract
 
 $(CLUSTER_STAMPS)/abstract: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/abstract_lef.tcl flow/rse_cluster/abstract_lib.tcl \
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/abstract_lef.tcl flow/common/abstract_lib.tcl \
 	  constraints/rse_cluster.abstract.sdc
 
 $(CLUSTER_OUT)/abstract.ok: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/abstract $(CLUSTER_STAMPS)/sdc
 	mkdir -p $(CLUSTER_ABSTRACT)
 	$(call CLUSTER_RUN,flow/rse_cluster/abstract_lef.tcl,abstract_lef) CLUSTER_ABSTRACT_DIR=$(CLUSTER_ABSTRACT)
-	$(foreach corner,WC BC TC,$(call CLUSTER_RUN,flow/rse_cluster/abstract_lib.tcl,abstract_$(corner)) \
-	  CORNERS=$(corner) CLUSTER_ABSTRACT_DIR=$(CLUSTER_ABSTRACT) && ) true
+	$(foreach corner,WC BC TC,$(call CLUSTER_RUN,flow/common/abstract_lib.tcl,abstract_$(corner)) \
+	  CORNERS=$(corner) ABSTRACT_DIR=$(CLUSTER_ABSTRACT) VIEW_SDC=$(call cluster_setting,CLUSTER_VIEW_SDC) && ) true
 	ls -l $(CLUSTER_ABSTRACT)
 	touch $@
 

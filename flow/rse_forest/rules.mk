@@ -204,13 +204,13 @@ FOREST_ABSTRACT := $(FOREST_DIR)/abstract
 FOREST_VIEW_CORNERS := WC BC TC
 
 $(FOREST_STAMPS)/abstract: FORCE
-	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/abstract_lef.tcl flow/rse_forest/abstract_lib.tcl
+	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/abstract_lef.tcl flow/common/abstract_lib.tcl
 
 $(FOREST_DIR)/abstract.ok: $(FOREST_DIR)/final.ok $(FOREST_STAMPS)/abstract $(FOREST_STAMPS)/sdc
 	mkdir -p $(FOREST_ABSTRACT)
 	$(call FOREST_RUN,flow/rse_forest/abstract_lef.tcl,abstract_lef) FOREST_ABSTRACT_DIR=$(FOREST_ABSTRACT)
-	$(foreach corner,$(FOREST_VIEW_CORNERS),$(call FOREST_RUN,flow/rse_forest/abstract_lib.tcl,abstract_$(corner)) \
-	  CORNERS=$(corner) FOREST_ABSTRACT_DIR=$(FOREST_ABSTRACT) && ) true
+	$(foreach corner,$(FOREST_VIEW_CORNERS),$(call FOREST_RUN,flow/common/abstract_lib.tcl,abstract_$(corner)) \
+	  CORNERS=$(corner) ABSTRACT_DIR=$(FOREST_ABSTRACT) VIEW_SDC=$(call forest_setting,FOREST_VIEW_SDC) && ) true
 	ls -l $(FOREST_ABSTRACT)
 	touch $@
 
