@@ -1,0 +1,38 @@
+forest-route-3: partition on the revised budgets
+================================================
+
+The partition was rebuilt from commit 9e0d561 with
+``make forest-final forest-abstract`` (8 threads): the port budgets revised
+from flat timing (minimum input, output and scan input delays of -30 ps, see
+the plan) and the SRAM pin buffers kept 6 um inside the core's north and
+south rows. It was judged by ``signoff run signoff/rse_forest.toml -j 6
+--record``, which wrote runs/signoff.csv, and again with the pending rows of
+forest-route-1 removed.
+
+=================================  ==================  ==================
+Figure                             forest-route-2      forest-route-3
+=================================  ==================  ==================
+cells after routing                27,106              27,903
+hold buffers (after global route)  1,761               2,556
+setup at SS (sign-off)             +18.6 ps            +20.4 ps
+hold at FF / SS (sign-off)         -0.4 / +19.4 ps     +3.8 / +14.7 ps
+IR drop (sign-off)                 0.607%              0.484%
+clock skew, port skew              33.6, 20.4 ps       33.8, 21.4 ps
+clock insertion at SS              not read            282.1 ps
+power (workload)                   104.5 mW            104.5 mW
+utilization                        55.0%               55.7%
+DRC, LVS                           pass                pass, 0 violations
+=================================  ==================  ==================
+
+The -30 ps minimum budgets added about 800 hold buffers at the inputs and
+outputs, and they also cover the scan input that missed by 0.4 ps at the head
+of a chain. The pin buffer of lane 0's node SRAM moved out of the topmost
+rows, and the worst drop fell to 0.484%.
+
+The first sign-off run failed only on the pending rows of setup, slew, port
+buffers and the record, under which nothing failed any more. Coverage was
+100% of lines and branches, mutants 100% of the draw and 95% of the control
+logic.
+
+The flat slacks of this partition in the routed top are in
+runs/cluster-route-1.rst.
