@@ -363,8 +363,10 @@ outputs, minimum     0 ps                    -30 ps
 scan inputs          30% of the period, 0    30% of the period, -30 ps
 ===================  ======================  ======================
 
-The flat slacks after the revision are recorded in runs/ with the run that
-built the partition on the revised budgets.
+Flat timing of the partition built on the revised budgets (forest-route-3)
+in the same top database cleared every hold miss into the instances and left
+-13.8 ps out of the north row at FF, with setup into ``u_forest1`` at +8.0 ps.
+Both sets of slacks are recorded in runs/cluster-route-1.rst.
 
 The top's clock tree is balanced to the clock latency in the partition's
 abstract, and flat timing checks the result.

@@ -373,7 +373,12 @@ verdict              SIGNOFF PARTIAL           SIGNOFF PARTIAL           SIGNOFF
 ===================  ========================  ========================  ========================
 
 PARTIAL is the verdict of every ``--only`` run, and all four checks passed in
-each. The branch not reached is the empty ``else`` of
+each. At the frozen RTL (commit 4aca62d, with the BM25 K pipeline) the cluster
+gave, with ``--only design,bench`` and ``--only coverage,mutants``, ten passing
+bench runs, 100% of lines, 99.6% of branches (the same branch as above), 29 of
+30 mutants and 19 of 20 control mutants caught, with the same survivors 18
+and 103 answered below. The partition's figures at the frozen RTL are those of
+its whole sign-off run, forest-route-3. The branch not reached is the empty ``else`` of
 ``else if (dispatch_blocked[p+1])`` in the hand-off check (``rse_cluster.sv:483``
 in the last run), a cycle in which a waiting hand-off is neither granted nor
 blocked. In each run one mutant of the full draw was proved equivalent and

@@ -87,3 +87,47 @@ will be needed.
      - 115 to 195 when stopped
      - 30,357
      - not judged
+   * - `cluster-cts-1 <cluster-cts-1.rst>`_
+     - 265a746 and working tree
+     - rse_cluster
+     - clock tree, own tree structure
+     - -78.5
+     - -1,687
+     - +9.3
+     - not run
+     - not run
+     - 50,744
+     - 279.2 x 343.4 um die
+   * - `forest-route-2 <forest-route-2.rst>`_
+     - 8ebe3b0
+     - rse_forest
+     - GDS, whole sign-off (FAIL)
+     - +18.6
+     - 0
+     - -0.4
+     - 0
+     - 0
+     - 27,106
+     - 3,316 um2 cells, 55.0%
+   * - `forest-route-3 <forest-route-3.rst>`_
+     - 9e0d561
+     - rse_forest
+     - GDS, whole sign-off (PASS)
+     - +20.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 27,903
+     - 3,375 um2 cells, 55.7%
+   * - `cluster-route-1 <cluster-route-1.rst>`_
+     - 4aca62d
+     - rse_cluster
+     - global route, detailed route running
+     - -434 (global route, unrepaired)
+     - -37,517
+     - -37.6
+     - 0
+     - not run
+     - 51,935
+     - 279.2 x 343.4 um die

@@ -34,5 +34,7 @@ buffers and the record, under which nothing failed any more. Coverage was
 100% of lines and branches, mutants 100% of the draw and 95% of the control
 logic.
 
-The flat slacks of this partition in the routed top are in
+The flat slacks of this partition in the top's clock-tree database are in
 runs/cluster-route-1.rst.
+
+.. image:: images/rse_forest_route.png

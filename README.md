@@ -10,34 +10,39 @@ SRAMs. Results leave on a 64-bit port, the model is loaded over the document
 port, and the query parameters are written over APB. The cluster holds 67
 SRAMs.
 
-<img src="runs/images/rse_cluster_place.png" width="220" alt="placed rse_cluster: four partitions around the spine">
-<img src="runs/images/rse_forest_place.png" width="150" alt="placed rse_forest: SRAM bands north and south, lanes and feature buffers between">
+<img src="runs/images/rse_cluster_cts.png" width="220" alt="rse_cluster after its clock tree (cluster-route-1): four partitions around the 52 um spine">
+<img src="runs/images/rse_forest_route.png" width="150" alt="routed rse_forest (forest-route-3): SRAM bands north and south, lanes and feature buffers between">
 
-**The design is not signed off.** The partition is routed to GDS and its
-whole sign-off run fails only setup (-29.4 ps on four endpoints), slew and the
-unrecorded figures, and the post-route ECO stage that should close them
-stopped in detailed routing; the top is placed on the partition's abstract. Open items
-stand in [signoff/pending](signoff/pending). Figures below come from the runs
-named beside them, recorded in [runs/](runs/README.rst) with their commits.
+**The design is not signed off.** The partition `rse_forest` passes its whole
+sign-off run (`SIGNOFF PASS`, forest-route-3). The top `rse_cluster` has its
+clock tree and global route on the frozen RTL and was in detailed routing at
+the last record; its global-route repair was left out, so its setup fails, and
+flat timing shows hold misses of up to 13.8 ps out of the north partitions at
+FF (cluster-route-1). Open items stand in [signoff/pending](signoff/pending).
+Figures below come from the runs named beside them, recorded in
+[runs/](runs/README.rst) with their commits.
+
+The RTL is frozen at commit 4aca62d. After it an RTL change needs a reason from
+a report, a review or a failing test, stated in its commit.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition routed: -29.4 ps (4 endpoints); top placed: -22.1 ps | forest-route-1, cluster-place-3 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition routed: +4.3 ps at FF; top not yet judged | forest-route-1 |
-| APB clock, asynchronous | 5 ns | crossings bounded, early sign-off passes | cluster early run |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top after the clock tree: -58.1 ps, after global route without repair: -434 ps | forest-route-3, cluster-route-1 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top after the clock tree: +7.2 ps at FF; flat: -13.8 ps out of `u_forest1` at FF | forest-route-3, cluster-route-1 |
+| APB clock, asynchronous | 5 ns | crossings pass | forest-route-3, cluster early run |
 | Stage interval, unpruned, four depth-6 trees per lane | at most 48 cycles | 48 cycles | bench `test=workload` |
 | BM25 rate | one document per 4 cycles | 4 cycles | bench `test=bm25_rate` |
 | Node step | exactly 2 cycles | 2 cycles (24 steps in 48 cycles) | bench `test=workload` |
 | Hand-off, score to the next stage's first feature beat | at most 8 cycles | assertion in `rse_cluster`, no failure in ten runs | bench, all runs |
-| Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 24,700 placed, 30,344 routed | forest-place-1, forest-route-1 |
-| Top size | about 16,000 cells, 3 SRAMs | 42,640 synthesized, 45,086 placed | cluster-place-3 |
-| SLVT share | at most 25% | partition 6.2% placed; top 19.2% placed | forest-place-1, cluster-place-3 |
-| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.449% (sign-off); top 0.73% at the floorplan, 36 um bumps | forest-route-1, cluster-place-1 |
-| Coverage | 90% of lines and branches | partition 100% / 100% | forest-route-1 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 30 / 19; top 29 / 19 | forest-route-1, doc/verification.rst |
-| DRC and LVS | no error beyond a stock block's | partition: pass | forest-route-1 |
+| Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 27,903 routed | forest-route-3 |
+| Top size | about 16,000 cells, 3 SRAMs | 42,640 synthesized, 51,935 after the clock tree | cluster-place-3, cluster-route-1 |
+| SLVT share | at most 25% | partition 5.4% routed; top 18.5% placed | own check `vt-share-*` (doc/verification.rst) |
+| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.484% (sign-off); top 3.1% at the floorplan with the routed partition's abstract, 36 um bumps | forest-route-3, `make cluster-ir` |
+| Coverage | 90% of lines and branches | partition 100% / 100%; top 100% / 99.6% | forest-route-3, doc/verification.rst |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 30 / 19; top 29 / 19 | forest-route-3, doc/verification.rst |
+| DRC and LVS | no error beyond a stock block's | partition: pass; top: not run | forest-route-3 |
 
 ## Tools
 
@@ -52,8 +57,12 @@ docutils (`.ci/run` installs the Python packages).
     make test               # the CI checks; ends with 'test: N passed, N failed'
     make forest-place       # partition through detailed placement
     make forest-abstract    # partition routed to GDS, with its LEF and Liberty views
-    make forest-eco         # post-route repair of the partition (not yet closed)
     make cluster-place      # top through placement, on the partition's abstract
+    make cluster-final      # top routed to GDS
+    make signoff            # both levels from a clean checkout, sign-off and own checks
+    make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
+    make flat-timing        # both levels flat in OpenSTA
+    make scan-shift-forest scan-shift-cluster   # scan shift through every chain
     tb/run.sh               # the ten testbench runs in Verilator
     scripts/xcheck.sh       # four-state reset simulation in Icarus
 
