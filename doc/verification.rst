@@ -317,6 +317,11 @@ Command                      Result                       Cycles      Build     
 ``make scan-shift-cases``    each case fails as required  961, 3,458  about 60 s each  under 0.1 s
 ===========================  ===========================  ==========  ===============  ===========
 
+The partition of forest-route-3, whose chains are put in clock order after
+the tree, passed ``make scan-shift-forest`` with the same four chain lengths.
+The top's chains were reordered the same way in cluster-route-1 and have not
+been simulated since.
+
 Each run was given the netlists above in ``FOREST_SCAN_NETLIST`` and
 ``CLUSTER_SCAN_NETLIST``. The ``break`` case shifts for 3,458 cycles, because a
 level with a chain that cannot be traced is shifted for its flip-flop count.

@@ -34,6 +34,17 @@ buffers and the record, under which nothing failed any more. Coverage was
 100% of lines and branches, mutants 100% of the draw and 95% of the control
 logic.
 
+Own checks
+----------
+
+``make clock-report-forest`` on the final database with its SPEF passed at SS
+and FF. At SS the 3,330 registers arrive at 289.7 to 326.6 ps (mean 305.4 ps,
+with the late derate), the 713 port registers lie within 18.9 ps of their
+mean, and the SRAM clocks lead their lanes by 41.5 to 65.5 ps (window 25 to
+75 ps). ``make vt-share-forest`` passed with 5.9% SLVT cells (1,653 of
+27,903), and ``make scan-shift-forest`` passed on the final netlist (chains
+of 833, 833, 833 and 831 flip-flops, each inverting).
+
 The flat slacks of this partition in the top's clock-tree database are in
 runs/cluster-route-1.rst.
 
