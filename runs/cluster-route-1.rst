@@ -91,6 +91,16 @@ tree's cell delay from SS to FF, so at FF the partitions are clocked later
 than the spine registers around them. The branch needs repeaters at the
 register tree's spacing, or taps from the register tree near each row.
 
+Next
+----
+
+The next top run needs the repair after global routing back, with fewer
+overflow iterations in its incremental route or less congestion around the
+admission order's clock gates; the partitions' clock branch rebuilt so that
+it scales with the register tree from SS to FF; the SRAM taps picked with
+their measured delay; and the event-counter paths from ``u_cascade/score_q``
+(-58.1 ps) repaired or pipelined.
+
 Not run
 -------
 
