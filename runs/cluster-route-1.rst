@@ -30,6 +30,11 @@ leads may explain part of that, which was not counted.
 
 .. image:: images/rse_cluster_cts.png
 
+An early sign-off run on the clock-tree database
+(``signoff run signoff/rse_cluster.toml --early .../freeze/4_cts.odb`` with
+the views of forest-route-3) passed its five checks: taps, exceptions (7, on
+2,468 endpoints), constrained endpoints and the SDC.
+
 Global route
 ------------
 
