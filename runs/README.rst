@@ -123,11 +123,11 @@ will be needed.
    * - `cluster-route-1 <cluster-route-1.rst>`_
      - 4aca62d
      - rse_cluster
-     - global route, detailed route running
+     - global route; detailed route stopped after its first pass
      - -434 (global route, unrepaired)
      - -37,517
      - -37.6
      - 0
-     - not run
+     - 40,540 after the first pass
      - 51,935
      - 279.2 x 343.4 um die

@@ -57,8 +57,17 @@ reach a routed top. The continuation, including a one-off renaming of the
 621 nets that shared a name with their delay buffer (fixed in the flow since,
 commit 1425bbe), was a script outside the repository.
 
-Detailed routing was still running when this record was written (80% of its
-first pass after 31 minutes, 27,650 violations open).
+Detailed routing ended its first pass after 54.6 minutes (6 threads) with
+40,540 violations, mostly M2 and M3 end-of-line keep-outs, shorts and spacing
+in the spine::
+
+    [INFO DRT-0199]   Number of violations = 40540.
+    Short                0   3249    244   2206     65   1459    103    632     38    247      4     37
+    eolKeepOut           0   6480      0   2764      0   3232      0    654      0    171      0     39
+
+The second pass had reached 10% after 15 minutes, so the run was stopped: it
+would not have ended in the session, and its database, with the global-route
+parasitics unrepaired, could not have closed timing.
 
 Flat timing before and after the budget revision
 ------------------------------------------------
@@ -109,5 +118,5 @@ their measured delay; and the event-counter paths from ``u_cascade/score_q``
 Not run
 -------
 
-The top's GDS, whole sign-off, own clock report and scan shift on the routed
-netlist, and flat timing on the routed top, are for the next run.
+The top has no routed database, GDS or whole sign-off yet. Its own clock
+report, scan shift and flat timing on a routed netlist are for the next run.

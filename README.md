@@ -15,10 +15,10 @@ SRAMs.
 
 **The design is not signed off.** The partition `rse_forest` passes its whole
 sign-off run (`SIGNOFF PASS`, forest-route-3). The top `rse_cluster` has its
-clock tree and global route on the frozen RTL and was in detailed routing at
-the last record; its global-route repair was left out, so its setup fails, and
-flat timing shows hold misses of up to 13.8 ps out of the north partitions at
-FF (cluster-route-1). Open items stand in [signoff/pending](signoff/pending).
+clock tree and global route on the frozen RTL, but not yet a routed database:
+its global-route repair was left out and detailed routing was stopped after a
+first pass with 40,540 violations. Flat timing shows hold misses of up to
+13.8 ps out of the north partitions at FF (cluster-route-1). Open items stand in [signoff/pending](signoff/pending).
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
