@@ -38,6 +38,7 @@
       "rtl/rse_feature_queue.sv",
       "rtl/rse_model_loader.sv",
       "rtl/rse_param_sync.sv",
+      "rtl/rse_reset_copy.sv",
       "rtl/rse_reset_sync.sv",
       "rtl/rse_result_output.sv",
       "rtl/rse_serial_divider.sv",

@@ -280,3 +280,14 @@ are its findings.
        plan give it.
      - whole sign-off of forest-route-3 with the new entries: SIGNOFF PASS
        (runs/forest-route-3.rst)
+   * - F9
+     - Flat timing of cluster-route-5: setup -54.0 ps into ``u_forest2`` and
+       -47.0 ps into ``u_forest3`` at SS, from the one core reset register in
+       the spine to the south row's ``rst_n``, whose budget assumes a register
+       beside the pins.
+     - medium
+     - One copy of the core reset register per partition, fed by the
+       synchronizer's second stage, so the release cycle is unchanged. A
+       module of its own keeps the copies apart through synthesis.
+     - bench, coverage and mutants on the RTL (pass); flat timing of the next
+       routed top

@@ -130,7 +130,12 @@ stage but the last feeds anything other than the next stage. Assertion passes
 the synchronizer as well as release, so a reset must be held low for at least
 three cycles of a running clock to be seen reliably.
 
-The partition receives the registered core reset on its ``rst_n`` port.
+Each partition receives the registered core reset on its ``rst_n`` port from
+a copy of the last stage of its own (``g_forest_reset[i].u_copy``), which is
+placed beside the partition's pins. The four copies and ``core_rst_n`` take
+the same synchronizer output, so every one of them releases in the same
+cycle. With the one register in the spine, the far row's reset arrived 54 ps
+late at SS in flat timing of cluster-route-5.
 
 ``doc_ready`` and ``apb_pready`` leave the top from boundary registers whose
 inputs are gated by the synchronizer output, one cycle ahead of the registered
@@ -482,10 +487,10 @@ distance between the rows. The longest hand-off, from ``u_forest1``
 (north-east) to ``u_forest2`` (south-west), crosses that distance in cycles 5
 and 6 of its 8 (see Hand-off), which load the repeater next to the queue and
 then the stage beside the far partition. Each is a full cycle of the top and
-is timed by the top's own sign-off. Two groups do carry the far row inside a
-budget. ``rst_n`` comes from the one core reset register, which serves all
-four instances, and the scan ports are wired from the top's pins on the south
-edge with no register between. In ``shift``, 30% of the 10 ns period gives
+is timed by the top's own sign-off. ``rst_n`` also comes from a register
+beside the pins, a copy of the core reset register for each instance. One
+group does carry the far row inside a budget: the scan ports are wired from
+the top's pins on the south edge with no register between. In ``shift``, 30% of the 10 ns period gives
 the scan inputs 3 ns.
 
 The partition's 296 signal pins stand on the west edge of the R0 master, on M4

@@ -71,8 +71,9 @@ Clock      Port       Functional (``func``)   Scan shift (``shift``)
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous active-low inputs. Each
 must be held low for at least three cycles of a running clock. Each passes a
 two-stage synchronizer in its own domain and is registered once more before it
-fans out. Every flip-flop has a synchronous reset. The partition receives the
-registered core reset on its ``rst_n`` port.
+fans out. Every flip-flop has a synchronous reset. Each partition receives
+the registered core reset on its ``rst_n`` port from a copy of that register
+of its own, which releases in the same cycle.
 
 ``doc_ready`` and ``apb_pready`` are gated by the synchronizer output, one cycle
 ahead of the registered reset, so neither port accepts a transfer while the

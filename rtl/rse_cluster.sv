@@ -25,6 +25,7 @@ module rse_cluster (
   // resets
   logic core_sync_n;
   logic core_rst_n;
+  logic [3:0] forest_rst_n;
   logic apb_sync_n;
   logic apb_released;
   logic apb_rst_n;
@@ -380,9 +381,20 @@ module rse_cluster (
     .feat_data  (feat_data)
   );
 
+  // One copy of the core reset register per partition, each placed beside its
+  // rst_n pin. Every copy takes the synchronizer's second stage, so all of
+  // them release in the same cycle as core_rst_n.
+  for (genvar p = 0; p < 4; p++) begin : g_forest_reset
+    rse_reset_copy u_copy (
+      .clk    (clk),
+      .sync_n (core_sync_n),
+      .rst_n  (forest_rst_n[p])
+    );
+  end
+
   rse_forest u_forest0 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (forest_rst_n[0]),
     .feat_valid  (feat_valid[0]),
     .feat_load   (feat_load[0]),
     .feat_data   (feat_data[0]),
@@ -397,7 +409,7 @@ module rse_cluster (
 
   rse_forest u_forest1 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (forest_rst_n[1]),
     .feat_valid  (feat_valid[1]),
     .feat_load   (feat_load[1]),
     .feat_data   (feat_data[1]),
@@ -412,7 +424,7 @@ module rse_cluster (
 
   rse_forest u_forest2 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (forest_rst_n[2]),
     .feat_valid  (feat_valid[2]),
     .feat_load   (feat_load[2]),
     .feat_data   (feat_data[2]),
@@ -427,7 +439,7 @@ module rse_cluster (
 
   rse_forest u_forest3 (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (forest_rst_n[3]),
     .feat_valid  (feat_valid[3]),
     .feat_load   (feat_load[3]),
     .feat_data   (feat_data[3]),
