@@ -479,10 +479,11 @@ proc cluster_scan_chains { } {
       utl::error FLW 880 "chain $chain has no scan input buffer or output"
     }
     # back from the port through output and repair buffers to the last QN
-    # A buffer that also drives logic is not the port's own, and the walk
-    # stops below it. Taken as the tail, it moved the logic of the old last
-    # flip-flop onto the new one when the chain was put in clock order
-    # (equivalence and the gate-level bench failed in cluster-route-5).
+    # A buffer that also drives logic is not the port's own. Taken as the
+    # tail, it moved the logic of the old last flip-flop onto the new one when
+    # the chain was put in clock order (equivalence and the gate-level bench
+    # failed in cluster-route-5). The port's path leaves such a buffer for the
+    # buffer's input net, and the buffer keeps only its logic.
     set tail $port
     set driver [cluster_driver [$port getNet]]
     while { $driver != "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
@@ -491,9 +492,15 @@ proc cluster_scan_chains { } {
       foreach iterm [$output getITerms] {
         if { [$iterm isInputSignal] } { incr loads }
       }
-      if { $loads > 1 } { break }
-      set tail [[$driver getInst] findITerm A]
-      set driver [cluster_driver [$tail getNet]]
+      set input [[[$driver getInst] findITerm A] getNet]
+      if { $loads > 1 } {
+        $tail disconnect
+        $tail connect $input
+        utl::info FLW 842 "chain $chain: scan path taken off the shared buffer [[$driver getInst] getName]"
+      } else {
+        set tail [[$driver getInst] findITerm A]
+      }
+      set driver [cluster_driver $input]
     }
     lappend chains $chain $head $tail
   }
