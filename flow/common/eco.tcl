@@ -4,6 +4,7 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 source $::env(FASTROUTE_TCL)
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 
 # parasitics of the final stage, extracted with the RCX rules
@@ -15,13 +16,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# snapshot of the routed netlist, fill aside
+# snapshot of the routed netlist
+remove_fillers
 array set start_master {}
-array set start_origin {}
+array set start_place {}
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] getName] in $::env(FILL_CELLS) } { continue }
   set start_master([$inst getName]) [[$inst getMaster] getName]
-  set start_origin([$inst getName]) [$inst getOrigin]
+  set start_place([$inst getName]) [list [$inst getOrigin] [$inst getOrient]]
 }
 
 proc net_pins { net } {
@@ -41,9 +42,6 @@ foreach net [$block getNets] {
   set start_pins([$net getName]) [net_pins $net]
 }
 
-remove_fillers
-global_route -start_incremental
-
 # scan outputs
 # A chain that ends on a flop's QN, which also feeds logic, gets a buffer
 # between that net and the port. insert_buffer takes no port as a load, so
@@ -51,7 +49,7 @@ global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 if { $::env(ECO_BUFFERED_PORTS) ne "" } {
-  set port_buffer [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)]
+  set port_buffer [$db findMaster $::env(ECO_PORT_BUFFER)]
   foreach port [get_ports $::env(ECO_BUFFERED_PORTS)] {
     set name [get_full_name $port]
     set index [regsub -all {[^0-9]} $name ""]
@@ -85,17 +83,64 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 
-# legalize the new and resized cells only
+# new cells and cells resized to another footprint
+# A threshold-voltage swap changes only the implant layers, so that cell
+# keeps its place and its wires.
+proc footprint { master } {
+  global footprints
+  set name [$master getName]
+  if { ![info exists footprints($name)] } {
+    set shapes [list [$master getWidth] [$master getHeight]]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] \
+            [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box [$master getObstructions] {
+      set layer [$box getTechLayer]
+      if { [$layer getType] in {ROUTING CUT} } {
+        lappend shapes [list OBS [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set footprints($name) [lsort $shapes]
+  }
+  return $footprints($name)
+}
+
 set added {}
 set resized {}
-set locked {}
+set reshaped {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![info exists start_master($name)] } {
     lappend added $name
   } elseif { $start_master($name) ne [[$inst getMaster] getName] } {
     lappend resized $name
-  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    if { [footprint [$inst getMaster]] ne [footprint [$db findMaster $start_master($name)]] } {
+      lappend reshaped $name
+    }
+  }
+}
+set removed 0
+foreach name [array names start_master] {
+  if { [$block findInst $name] eq "NULL" } { incr removed }
+}
+
+# Global routing follows the database from here on, so that the trial
+# moves of repair, which it undoes, mark no net for routing.
+global_route -start_incremental
+
+# legalize the new and reshaped cells only
+array set movable {}
+foreach name [concat $added $reshaped] {
+  set movable($name) 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![info exists movable([$inst getName])] && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -111,82 +156,178 @@ check_placement -verbose
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [info exists start_origin($name)] && $start_origin($name) ne [$inst getOrigin] && $name ni $resized } {
+  if { [info exists start_place($name)] && $start_place($name) ne [list [$inst getOrigin] [$inst getOrient]] } {
     lappend moved $name
   }
 }
-set removed 0
-foreach name [array names start_master] {
-  if { [$block findInst $name] eq "NULL" } { incr removed }
-}
-utl::info FLW 881 "ECO cells: [llength $added] added, [llength $resized] resized,\
-  $removed removed, [llength $moved] moved"
+utl::info FLW 881 "ECO cells added: [llength $added] ($removed removed)"
+utl::info FLW 881 "ECO cells resized: [llength $resized] ([llength $reshaped] to another footprint)"
+utl::info FLW 881 "ECO cells moved: [llength $moved]"
 
-# reroute the nets whose pins changed or moved
-set touched [concat $added $resized $moved]
-array set touched_inst {}
-foreach name $touched {
-  set touched_inst($name) 1
+# nets whose pins changed or whose cells were placed anew
+array set placed {}
+foreach name [concat $added $reshaped $moved] {
+  set placed($name) 1
 }
-
-# Pins next to a legalized cell can lose their access points, and the
-# router then stops with DRT-1231 on nets that were not touched. The signal
-# nets of neighbouring cells are rerouted as well.
-set halo_x [expr { round($::env(ECO_HALO_X) * $dbu) }]
-set halo_y [expr { round($::env(ECO_HALO_Y) * $dbu) }]
-set boxes {}
-foreach name $touched {
-  set box [[$block findInst $name] getBBox]
-  lappend boxes [list [expr { [$box xMin] - $halo_x }] [expr { [$box yMin] - $halo_y }] \
-    [expr { [$box xMax] + $halo_x }] [expr { [$box yMax] + $halo_y }]]
-}
-array set neighbour_net {}
-foreach inst [$block getInsts] {
-  if { [info exists touched_inst([$inst getName])] } { continue }
-  set box [$inst getBBox]
-  foreach area $boxes {
-    lassign $area x_min y_min x_max y_max
-    if { [$box xMax] < $x_min || [$box xMin] > $x_max || [$box yMax] < $y_min || [$box yMin] > $y_max } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![$net isSpecial] } {
-        set neighbour_net([$net getName]) 1
-      }
-    }
-    break
-  }
-}
-
-set rerouted {}
+set reroute {}
 foreach net [$block getNets] {
-  if { [$net isSpecial] } { continue }
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
   set name [$net getName]
-  set changed [expr { ![info exists start_pins($name)] || $start_pins($name) ne [net_pins $net]
-    || [info exists neighbour_net($name)] }]
+  set changed [expr { ![info exists start_pins($name)] || $start_pins($name) ne [net_pins $net] }]
   if { !$changed } {
     foreach iterm [$net getITerms] {
-      if { [info exists touched_inst([[$iterm getInst] getName])] } {
+      if { [info exists placed([[$iterm getInst] getName])] } {
         set changed 1
         break
       }
     }
   }
-  if { !$changed } { continue }
-  lappend rerouted $name
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  if { $changed } {
+    lappend reroute $net
   }
 }
-utl::info FLW 882 "ECO nets: [llength $rerouted] rerouted"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+# kept wires cut over a pin
+# The final route cut some wires at a tile edge where they run over a pin's
+# M2 shape, such as the SI and SE stubs of the scan flops. A router tile
+# that ends there, with the pin's access points outside it, stops the router
+# with DRT-1231 (cluster-route-2), so these nets are routed again too.
+proc pin_boxes { iterm } {
+  global pin_shapes
+  set mterm [$iterm getMTerm]
+  set key [[$mterm getMaster] getName]/[$mterm getName]
+  if { ![info exists pin_shapes($key)] } {
+    set pin_shapes($key) {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { [$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > 1 } {
+          lappend pin_shapes($key) [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set inst [$iterm getInst]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set x [[$inst getBBox] xMin]
+  set y [[$inst getBBox] yMin]
+  set boxes {}
+  foreach shape $pin_shapes($key) {
+    lassign $shape layer x_low y_low x_high y_high
+    switch [$inst getOrient] {
+      R0 { }
+      MX { lassign [list [expr { $height - $y_high }] [expr { $height - $y_low }]] y_low y_high }
+      MY { lassign [list [expr { $width - $x_high }] [expr { $width - $x_low }]] x_low x_high }
+      R180 {
+        lassign [list [expr { $width - $x_high }] [expr { $width - $x_low }]] x_low x_high
+        lassign [list [expr { $height - $y_high }] [expr { $height - $y_low }]] y_low y_high
+      }
+      default { continue }
+    }
+    lappend boxes [list $layer [expr { $x + $x_low }] [expr { $y + $y_low }] \
+      [expr { $x + $x_high }] [expr { $y + $y_high }]]
+  }
+  return $boxes
+}
 
-# The router can stop on a pin without an access point (DRT-1231) on a net
-# that was not touched. That net's wire is then destroyed as well, and the
-# route is run again.
+set grid [$block getGCellGrid]
+foreach x [$grid getGridX] {
+  set grid_x($x) 1
+}
+foreach y [$grid getGridY] {
+  set grid_y($y) 1
+}
+array set listed {}
+foreach net $reroute {
+  set listed([$net getName]) 1
+}
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set path_itr [odb::dbWirePathItr]
+set cut 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" || [info exists listed([$net getName])] } { continue }
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes {*}[pin_boxes $iterm]
+  }
+  if { ![llength $boxes] } { continue }
+  set hit 0
+  $path_itr begin [$net getWire]
+  while { !$hit && [$path_itr getNextPath $path] } {
+    set points [list [list [$path cget -layer] [[$path cget -point] getX] [[$path cget -point] getY]]]
+    while { [$path_itr getNextShape $path_shape] } {
+      lappend points [list [$path_shape cget -layer] [[$path_shape cget -point] getX] \
+        [[$path_shape cget -point] getY]]
+    }
+    foreach point $points {
+      lassign $point layer x y
+      if { [$layer getDirection] eq "HORIZONTAL" } {
+        set on_edge [info exists grid_x($x)]
+      } else {
+        set on_edge [info exists grid_y($y)]
+      }
+      if { !$on_edge } {
+        continue
+      }
+      foreach box $boxes {
+        lassign $box box_layer x_low y_low x_high y_high
+        if { $box_layer eq [$layer getName] && $x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high } {
+          set hit 1
+          break
+        }
+      }
+      if { $hit } { break }
+    }
+  }
+  if { $hit } {
+    lappend reroute $net
+    set listed([$net getName]) 1
+    incr cut
+  }
+}
+
+# A pin connected again marks its net for global routing, which then
+# removes the net's wire and routes it anew. This covers the nets that
+# changed before the start above. -allow_congestion keeps other nets, and
+# their wires, out of the reroute.
+foreach net $reroute {
+  set iterms [$net getITerms]
+  if { [llength $iterms] } {
+    set iterm [lindex $iterms 0]
+    $iterm disconnect
+    $iterm connect $net
+  } elseif { [llength [$net getBTerms]] } {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/7_eco_congestion.rpt
+
+# nets left without wires
+foreach net $reroute {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set unrouted 0
+set unlisted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  incr unrouted
+  if { ![info exists listed([$net getName])] } { incr unlisted }
+}
+utl::info FLW 882 "ECO nets rerouted: $unrouted ($cut for a wire cut over a pin, $unlisted others)"
+
+# The router stops with DRT-1231 where a kept wire was cut at a tile edge
+# over a pin that has no access point inside that tile, such as the M2 stub
+# of a scan flop's SI. That pin's net then loses its wire as well, and the
+# route starts again.
+set route_start [clock seconds]
 for { set attempt 1 } { 1 } { incr attempt } {
   utl::teeStringBegin
   set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt \
@@ -195,38 +336,55 @@ for { set attempt 1 } { 1 } { incr attempt } {
   set text [utl::teeStringEnd]
   if { !$failed } { break }
   set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
-  if { $attempt == 4 || ![llength $pins] } {
+  if { $attempt == 3 || ![llength $pins] } {
     utl::error FLW 884 "ECO detailed route failed: $message"
   }
+  set cleared 0
   foreach { match name } $pins {
     regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
     set inst [$block findInst $inst_name]
     if { $inst eq "NULL" } { utl::error FLW 887 "no instance $inst_name for DRT-1231" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-        utl::info FLW 888 "[$net getName] rerouted after DRT-1231 on $name"
-      }
+    set net [[$inst findITerm $pin_name] getNet]
+    if { $net ne "NULL" && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+      utl::info FLW 888 "[$net getName] rerouted after DRT-1231 on $name"
     }
   }
+  if { !$cleared } {
+    utl::error FLW 884 "ECO detailed route failed: $message"
+  }
 }
-if { ![design_is_routed] } {
-  utl::error FLW 883 "the ECO left unrouted nets"
+utl::info FLW 882 "ECO router: [expr { [clock seconds] - $route_start }] s in $attempt run(s),\
+  [drt::detailed_route_num_drvs] markers"
+
+# nets left open, named before the stage stops, with the database kept for a look
+set open_nets {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" } { continue }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } { continue }
+  lappend open_nets [$net getName]
+}
+if { [llength $open_nets] || ![design_is_routed] } {
+  write_db $::env(RESULTS_DIR)/7_eco_open.odb
+  utl::error FLW 883 "the ECO left unrouted nets, [llength $open_nets] without a wire:\
+    [lrange $open_nets 0 19]"
 }
 
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-report_worst_slack -max
-report_worst_slack -min
-
 # outputs, with parasitics extracted as the final stage extracts them
 write_db $::env(RESULTS_DIR)/7_eco.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/7_eco.sdc
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/7_eco.spef
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/7_eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $::env(RESULTS_DIR)/7_eco.def

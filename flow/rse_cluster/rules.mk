@@ -202,9 +202,7 @@ CLUSTER_ECO_SETTINGS := \
   ECO_BUFFERED_PORTS="scan_out*" \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_EDIT_TCL=flow/rse_cluster/eco_clock.tcl \
-  ECO_HALO_X=1.0 \
-  ECO_HALO_Y=0.3 \
-  ECO_ROUTE_ITERATIONS=64
+  ECO_ROUTE_ITERATIONS=6
 
 $(CLUSTER_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl \
