@@ -219,3 +219,25 @@ will be needed.
      - not run
      - not counted
      - 287.0 x 369.4 um die
+   * - `forest-route-4 <forest-route-4.rst>`_
+     - 9dc8ca2 (partition as a96dce7)
+     - rse_forest
+     - GDS and abstract, whole sign-off (PASS)
+     - +20.4
+     - 0
+     - +3.8
+     - 0
+     - 0, sign-off DRC passes
+     - 27,903
+     - 17,662 um2 die
+   * - `forest-eco-2 <forest-eco-2.rst>`_
+     - this record's commit
+     - rse_forest
+     - ECO detailed route to 0 markers, then stopped (FLW-0883)
+     - +16.6 (ECO's own view)
+     - not read
+     - +10.0 (ECO's own view)
+     - not read
+     - 0 router markers
+     - 27 added
+     - 17,662 um2 die
