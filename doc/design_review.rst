@@ -268,10 +268,13 @@ are its findings.
      - The ECO stage rerouted 13,373 nets and restarted its router on
        DRT-1231 at untouched pins, and did not finish in 1 h 50 min.
      - medium
-     - Not fixed yet. Only new and resized cells may move, and only their
-       nets may be routed again.
-     - the ECO stage of the next routed top, with its counts of touched
-       cells, rerouted nets and router time
+     - Only new cells and cells of another footprint move, and only their
+       nets, with nets whose kept wire was cut over a pin, are routed again.
+       The router still works over the whole die, so its time is not bounded
+       by the change.
+     - forest-eco-2: 27 cells added, 3 resized, none moved, 76 nets routed
+       again, 0 markers in 1,691 s, then stopped on nets without a complete
+       route (open); the ECO stage of the next routed top
    * - F8
      - ``feat_credit`` and ``model_error`` fell to the catch-all budget in the
        partition's sign-off configuration.

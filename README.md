@@ -15,19 +15,23 @@ SRAMs.
 
 **The design is not signed off.** The partition `rse_forest` passes its whole
 sign-off run (`SIGNOFF PASS`, forest-route-3, signed again with every port
-group's own budget). The top `rse_cluster` was routed to GDS again
-(cluster-route-5, no router marker) with fixes for the failures of
-cluster-route-2, and its whole sign-off without the ECO stage still fails:
-the scan reorder of the clock-tree stage moved a repair buffer shared with
-BM25 logic onto another chain's last flip-flop, so equivalence and the
-gate-level bench fail and the IR check could not run (fixed in the flow for
-the next build), setup misses by 12.2 ps on the model-loader paths into the
-feature bus (registered for the next build), 5 pins exceed the slew limit,
-two port registers and 25 clock pins miss the clock limits, and
-the power check, like IR, could not run. DRC and LVS pass, the M6 markers at the partition edges are gone, and the top meets its die-area goal. Flat timing meets hold everywhere and misses setup by 54 ps on
-the core reset's paths into the south partitions. The M7 straps over the
-partitions are doubled for the next build (IR estimate at the floorplan
-1.90% against 2.76%). Open items stand in [signoff/pending](signoff/pending).
+group's own budget, and rebuilt from an empty build folder with the same
+figures in forest-route-4). The top `rse_cluster` was last routed to GDS in
+cluster-route-5 (no router marker, DRC and LVS pass, die-area goal met), and
+its whole sign-off without the ECO stage fails: the scan reorder of the
+clock-tree stage moved a repair buffer shared with BM25 logic onto another
+chain's last flip-flop, so equivalence and the gate-level bench fail and the
+power and IR checks could not run, setup misses by 12.2 ps on the
+model-loader paths into the feature bus, 5 pins exceed the slew limit, and two
+port registers and 25 clock pins miss the clock limits. Flat timing meets hold
+everywhere and misses setup by 54 ps on the core reset's paths into the south
+partitions. The next top build carries the fixes of these (scan reorder,
+registered loader outputs, one reset register per partition, doubled M7 over
+the partitions, IR estimate at the floorplan 1.90% against 2.76%) and has not
+been routed yet. The ECO stage now changes only the new and reshaped cells
+and their nets, and on the partition it routed to 0 markers but stopped on
+nets without a complete route (forest-eco-2), so `make signoff` does not yet
+finish. Open items stand in [signoff/pending](signoff/pending).
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
