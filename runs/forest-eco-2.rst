@@ -54,3 +54,23 @@ The ECO's own extraction read -12.4 ps setup and 24 hold endpoints below the
 margin on a database that sign-off passes at +20.4 ps and +3.8 ps, so the
 stage repairs against a view more pessimistic than sign-off's. This was not
 looked into further.
+
+Second run
+----------
+
+The same stage, with the open nets named, was run again on the same database
+and repeated the first run's counts (2,017 s of routing, 0 markers):
+
+::
+
+    [INFO FLW-0882] ECO nets rerouted: 76 (10 for a wire cut over a pin, 0 others)
+    [INFO FLW-0882] ECO router: 2017 s in 1 run(s), 0 markers
+    [ERROR FLW-0883] the ECO left unrouted nets, 10 without a wire: net5703 u_model_write/net5704 ...
+
+The ten open nets are the ten added for a wire cut over a pin, nets whose
+pins did not change. Reconnecting one of their pins did not make the
+incremental global route give them a new route, so their wires were removed
+and the detailed router had nothing to route them from. The other 66 nets,
+whose pins changed, were routed. The next attempt has to mark those nets for
+global routing in another way, or remove their wires before the incremental
+global route ends.
