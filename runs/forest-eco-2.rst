@@ -67,10 +67,9 @@ and repeated the first run's counts (2,017 s of routing, 0 markers):
     [INFO FLW-0882] ECO router: 2017 s in 1 run(s), 0 markers
     [ERROR FLW-0883] the ECO left unrouted nets, 10 without a wire: net5703 u_model_write/net5704 ...
 
-The ten open nets are the ten added for a wire cut over a pin, nets whose
-pins did not change. Reconnecting one of their pins did not make the
-incremental global route give them a new route, so their wires were removed
-and the detailed router had nothing to route them from. The other 66 nets,
-whose pins changed, were routed. The next attempt has to mark those nets for
-global routing in another way, or remove their wires before the incremental
-global route ends.
+The ten open nets carry the names that repair gives to the nets it creates
+(``netNNNN``), so they are nets of the new hold buffers, made before the
+incremental global route started. Their count equals that of the nets added
+for a cut wire, but the names show that they are not those nets. Why the
+reconnect of one pin gave some new nets a global route and not these ten was
+not found in this session. The next attempt reads ``7_eco_open.odb``.
