@@ -70,6 +70,11 @@ and repeated the first run's counts (2,017 s of routing, 0 markers):
 The ten open nets carry the names that repair gives to the nets it creates
 (``netNNNN``), so they are nets of the new hold buffers, made before the
 incremental global route started. Their count equals that of the nets added
-for a cut wire, but the names show that they are not those nets. Why the
-reconnect of one pin gave some new nets a global route and not these ten was
-not found in this session. The next attempt reads ``7_eco_open.odb``.
+for a cut wire, but the names show that they are not those nets. Read back from
+``7_eco_open.odb``, each is the output net of a new hold buffer (for example
+``net5703`` from ``hold5706/Y`` to a scan flop's SI, ``u_model_write/net5704``
+from ``hold5707/Y`` to an older hold buffer), with no global-route guide and
+no wire. The buffer's input side, whose net existed before, was routed. So
+the incremental global route gave no guide to nets created before it
+started, and the stage has to route those nets in a global route of their
+own or create the hold buffers after the incremental route has started.
