@@ -241,3 +241,14 @@ will be needed.
      - 0 router markers
      - 27 added
      - 17,662 um2 die
+   * - `cluster-cts-2 <cluster-cts-2.rst>`_
+     - 21f0454
+     - rse_cluster
+     - global route (stopped at its setup limit)
+     - -73.3
+     - not read
+     - +9.9
+     - 0
+     - not routed
+     - not counted
+     - 287.0 x 369.4 um die
