@@ -45,28 +45,41 @@ foreach net [$block getNets] {
 # scan outputs
 # A chain that ends on a flop's QN, which also feeds logic, gets a buffer
 # between that net and the port. insert_buffer takes no port as a load, so
-# the buffer is connected in the database.
+# the buffer is connected in the database. A port whose net has no pin
+# but its one driver already has a buffer of its own and is left as it is.
+# The port keeps its net, whose name the netlist writer gives the port:
+# the driver and its other loads move to the new net. (Moving the port to a
+# new net left the old net with the port's name, which wrote each buffer
+# into a loop with its own output in cluster-route-6's ECO stage.)
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 if { $::env(ECO_BUFFERED_PORTS) ne "" } {
   set port_buffer [$db findMaster $::env(ECO_PORT_BUFFER)]
+  set port_buffers 0
   foreach port [get_ports $::env(ECO_BUFFERED_PORTS)] {
     set name [get_full_name $port]
     set index [regsub -all {[^0-9]} $name ""]
     set bterm [$block findBTerm $name]
     set net [$bterm getNet]
+    if { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 } {
+      continue
+    }
     set inst [odb::dbInst_create $block $port_buffer eco_port_buffer_$index]
-    set port_net [odb::dbNet_create $block eco_port_net_$index]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$inst findITerm A] connect $net
-    [$inst findITerm Y] connect $port_net
+    set logic_net [odb::dbNet_create $block eco_port_net_$index]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $logic_net
+    }
+    [$inst findITerm A] connect $logic_net
+    [$inst findITerm Y] connect $net
+    incr port_buffers
     set box [$bterm getBBox]
     set x [expr { min(max([$box xMin], [$core xMin]), [$core xMax] - 2 * $dbu) }]
     set y [expr { min(max([$box yMin], [$core yMin]), [$core yMax] - 2 * $dbu) }]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
   }
+  utl::info FLW 896 "ECO scan output buffers: $port_buffers"
 }
 
 # the level's own edits
@@ -74,10 +87,43 @@ if { $::env(ECO_EDIT_TCL) ne "" } {
   source $::env(ECO_EDIT_TCL)
 }
 
+# Parasitics for repair
+# Every net is estimated from placement, the SPEF is read again over the
+# nets that it holds, and the nets that the edits above changed or made are
+# estimated once more. The routed nets so keep their extracted parasitics,
+# and the resizer estimates each net that it changes or makes. Without the
+# estimate, a new net had no wire at all: the top's ECO stage read setup
+# +2.2 ps after its repairs and -60.4 ps once routed and extracted
+# (cluster-route-6), where four hold buffers that looked free stood on the
+# feature bus select's fanout. The estimate comes after the edits, because
+# database edits made after it stop the resizer (EST-0104).
+estimate_parasitics -placement
+foreach scene [sta::scenes] {
+  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
+}
+set edited_nets 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
+  set name [$net getName]
+  if { [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net] } { continue }
+  set iterms [$net getITerms]
+  if { ![llength $iterms] } { continue }
+  set iterm [lindex $iterms 0]
+  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  if { $pin eq "NULL" } {
+    utl::error FLW 898 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  est::estimate_parasitic_net [$pin net]
+  incr edited_nets
+}
+utl::info FLW 897 "ECO edits: $edited_nets nets estimated from placement, the others from the SPEF"
+report_worst_slack -max
+report_worst_slack -min
+
 # slew, capacitance, setup and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 report_worst_slack -max
 report_worst_slack -min

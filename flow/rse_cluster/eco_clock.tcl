@@ -26,61 +26,127 @@ utl::info FLW 890 "$resized clock leaf drivers resized to [$master getName]"
 # a tree buffer beside its 16 registers drove two of them 112 ps at TT through
 # the wire alone (the global route of cluster-route-6, u_doc_input's FIFO
 # entries). The registers whose clock pin is slower than ECO_CLOCK_SLEW ps at
-# the slow corner, with the net's other registers within ECO_CLOCK_NEAR um of
-# their centre, get a buffer of the tree's cell of their own at that centre;
-# where every register of the net is slow, that buffer takes them all and the
-# old driver keeps only the wire to it. Timing repair follows.
+# the slow corner get a buffer of the tree's cell of their own. The slow
+# register farthest from the net's driver seeds a group of the net's
+# registers within ECO_CLOCK_NEAR um of it, with a buffer at the group's
+# centre, until every slow register has one. (One buffer at the centre of
+# all the slow registers stood beside the driver where they lay on both
+# sides of it, and left a clock pin at 93 ps at TT: cluster-route-6's ECO
+# stage.) A group that holds a port register takes its buffer's input from
+# the net above the leaf driver, where that driver is a buffer, so that the
+# new stage does not make the port registers late: the first split buffer
+# put a u_doc_input input register 83 ps after the mean at SS (the same
+# run). Timing repair follows.
 proc eco_clock_register_pin { iterm } {
   set name [[[$iterm getInst] getMaster] getName]
   expr { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match {*DF*} $name] }
+}
+proc eco_clock_driver_pin { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return $iterm }
+  }
+  return ""
+}
+
+if { [info commands ::clock_arrival::latencies] == "" } {
+  source /opt/signoff/sdc.tcl
+}
+source $::env(CLUSTER_FLOW)/clock_tree.tcl
+# Sign-off counts a register as a port register in the functional mode
+# too where a scan port reaches it, such as the first register of a chain
+# (u_doc_input/g_fifo[5].data[16] from scan_in[18] in cluster-route-6's ECO
+# stage), so those join the functional port registers here.
+set port_registers [cluster_functional_port_registers]
+set scan_inputs [lmap port [all_inputs -no_clocks] {
+  expr { [string match scan_in* [get_full_name $port]] ? $port : [continue] } }]
+set scan_outputs [lmap port [all_outputs] {
+  expr { [string match scan_out* [get_full_name $port]] ? $port : [continue] } }]
+foreach cell [concat \
+    [get_fanout -from $scan_inputs -endpoints_only -flat -only_cells] \
+    [get_fanin -to $scan_outputs -startpoints_only -flat -only_cells]] {
+  set inst [sta::sta_to_db_inst $cell]
+  if { $inst != "NULL" } { dict set port_registers [$inst getName] 1 }
 }
 
 set limit $::env(ECO_CLOCK_SLEW)
 set near [expr { $::env(ECO_CLOCK_NEAR) * [$block getDbUnitsPerMicron] }]
 set split 0
 set moved 0
+set split_nets 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } { continue }
   set registers [lmap iterm [$net getITerms] { expr { [eco_clock_register_pin $iterm] ? $iterm : [continue] } }]
-  set slow {}
+  set pending {}
   foreach iterm $registers {
     set pin [get_pins [[$iterm getInst] getName]/CLK]
-    if { [get_property $pin slew_max] > $limit } { lappend slow $iterm }
+    if { [get_property $pin slew_max] > $limit } { lappend pending $iterm }
   }
-  if { ![llength $slow] } { continue }
-  set x 0
-  set y 0
-  foreach iterm $slow {
-    lassign [$iterm getAvgXY] found px py
-    incr x $px
-    incr y $py
+  if { ![llength $pending] } { continue }
+  set driver_pin [eco_clock_driver_pin $net]
+  if { $driver_pin eq "" } { continue }
+  lassign [$driver_pin getAvgXY] found dx dy
+  # the net above a leaf buffer
+  set upstream ""
+  set driver [$driver_pin getInst]
+  if { [[$driver getMaster] getName] eq [$master getName] || [string match BUF* [[$driver getMaster] getName]] } {
+    set input [$driver findITerm A]
+    if { $input ne "NULL" && [$input getNet] ne "NULL" } { set upstream [$input getNet] }
   }
-  set x [expr { $x / [llength $slow] }]
-  set y [expr { $y / [llength $slow] }]
-  set group {}
-  foreach iterm $registers {
-    lassign [$iterm getAvgXY] found px py
-    if { [lsearch -exact $slow $iterm] >= 0 || abs($px - $x) + abs($py - $y) <= $near } {
-      lappend group $iterm
+  set remaining $registers
+  incr split_nets
+  while { [llength $pending] } {
+    set seed ""
+    set far -1
+    foreach iterm $pending {
+      lassign [$iterm getAvgXY] found px py
+      set distance [expr { abs($px - $dx) + abs($py - $dy) }]
+      if { $distance > $far } { set far $distance ; set seed $iterm }
     }
+    lassign [$seed getAvgXY] found sx sy
+    set group {}
+    set others {}
+    foreach iterm $remaining {
+      lassign [$iterm getAvgXY] found px py
+      if { $iterm eq $seed || abs($px - $sx) + abs($py - $sy) <= $near } {
+        lappend group $iterm
+      } else {
+        lappend others $iterm
+      }
+    }
+    set remaining $others
+    set pending [lmap iterm $pending { expr { [lsearch -exact $group $iterm] >= 0 ? [continue] : $iterm } }]
+    set x 0
+    set y 0
+    set ports 0
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] found px py
+      incr x $px
+      incr y $py
+      if { [dict exists $port_registers [[$iterm getInst] getName]] } { incr ports }
+    }
+    set x [expr { $x / [llength $group] }]
+    set y [expr { $y / [llength $group] }]
+    set source $net
+    if { $ports && $upstream ne "" } { set source $upstream }
+    set buffer [odb::dbInst_create $block $master eco_clock_split_$split]
+    set branch [odb::dbNet_create $block eco_clock_split_net_$split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 893 [format "%s: %d of %d registers (%d port registers) on eco_clock_split_%d, fed from %s, %.1f um from the driver" \
+      [$net getName] [llength $group] [llength $registers] $ports $split [$source getName] \
+      [expr { (abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron]) }]]
+    incr split
+    incr moved [llength $group]
   }
-  set buffer [odb::dbInst_create $block $master eco_clock_split_$split]
-  set branch [odb::dbNet_create $block eco_clock_split_net_$split]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $branch
-  foreach iterm $group {
-    $iterm disconnect
-    $iterm connect $branch
-  }
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  incr split
-  incr moved [llength $group]
-  utl::info FLW 893 [format "%s: %d of %d registers, %d over %.0f ps, on eco_clock_split_%d" \
-    [$net getName] [llength $group] [llength $registers] [llength $slow] $limit [expr { $split - 1 }]]
 }
-utl::info FLW 893 "$split clock leaf nets split, $moved registers on the new branches"
+utl::info FLW 893 "$split_nets clock leaf nets split by $split buffers, $moved registers on the new branches"
 
 # Port registers against the mean of all the clock's registers
 # Sign-off holds each port register within 5% of the period of the mean
@@ -93,11 +159,6 @@ utl::info FLW 893 "$split clock leaf nets split, $moved registers on the new bra
 # until they are expected within it, and the tree cells above them that clock
 # only such registers, up to their clock gate, take the SLVT cell of their
 # own footprint, which needs no new wire.
-if { [info commands ::clock_arrival::latencies] == "" } {
-  source /opt/signoff/sdc.tcl
-}
-source $::env(CLUSTER_FLOW)/clock_tree.tcl
-set port_registers [cluster_functional_port_registers]
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set scenes [sta::scenes]
 set slow_scene [lindex $scenes 0]

@@ -203,9 +203,9 @@ CLUSTER_ECO_SETTINGS := \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_EDIT_TCL=flow/rse_cluster/eco_clock.tcl \
   ECO_CLOCK_SLEW=60 \
-  ECO_CLOCK_NEAR=5 \
+  ECO_CLOCK_NEAR=15 \
   ECO_PORT_LATE=40 \
-  ECO_ROUTE_ITERATIONS=6
+  ECO_ROUTE_ITERATIONS=10
 
 $(CLUSTER_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl \
@@ -217,6 +217,7 @@ $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
 # streamed as the final stage streams, from a DEF in the same folder, since
 # the technology file finds its LEFs from there
 $(CLUSTER_RESULTS)/7_eco.gds: $(CLUSTER_RESULTS)/7_eco.odb $(FOREST_GDS)
+	$(call CLUSTER_RUN,flow/common/eco_def.tcl,7_eco_def)
 	$(call timed,eco-gds,$(CLUSTER_OUT)) gds_files="$$($(CLUSTER_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
 	  GDS_ALLOW_EMPTY="$$($(CLUSTER_ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
 	  klayout -zz -rd design_name=rse_cluster -rd in_def=$(CLUSTER_RESULTS)/7_eco.def -rd in_files="$$gds_files" \

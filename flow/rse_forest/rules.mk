@@ -186,6 +186,7 @@ $(FOREST_RESULTS)/7_eco.odb: $(FOREST_DIR)/final.ok $(FOREST_STAMPS)/eco
 # streamed as the final stage streams, from a DEF in the same folder
 $(FOREST_RESULTS)/7_eco.gds: $(FOREST_RESULTS)/7_eco.odb
 	$(FOREST_ORFS) do-klayout_tech do-klayout
+	$(call FOREST_RUN,flow/common/eco_def.tcl,7_eco_def)
 	$(call timed,eco-gds,$(FOREST_DIR)) gds_files=$$($(FOREST_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p'); \
 	  GDS_ALLOW_EMPTY="$$($(FOREST_ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
 	  klayout -zz -rd design_name=rse_forest -rd in_def=$(FOREST_RESULTS)/7_eco.def -rd in_files="$$gds_files" \
