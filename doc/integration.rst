@@ -93,7 +93,7 @@ bumps lies on the north edge. A chip with one uniform 36 um array must place
 the blocks on multiples of 36 um, for example 288 um apart in x and 396 um in
 y, so that every block sees this pattern.
 
-The block draws 453.8 mW (cluster-route-2 sign-off), of which 418 mW in the
+The block draws 454.3 mW (cluster-route-6 sign-off), of which 418 mW in the
 four partitions at 104.5 mW each (forest-route-3). At 0.63 V, the supply of
 the IR runs, that is 0.72 A per rail, and the 16 blocks draw about 7.3 W and
 11.5 A per rail. These are estimates, because 98.7 mW of each partition's
@@ -110,16 +110,18 @@ top        10.8 um straps, sign-off                  VDD 4.75%, VSS 5.14%       
 top        10.8 um straps, floorplan                 VDD 5.56%, VSS 5.86%              cluster-route-2
 top        5.4 um straps, floorplan, 36 um bumps     VDD 2.75%, VSS 2.24%              cluster-route-3
 top        5.4 um straps, floorplan, 32.4 um bumps   VDD 2.41%, VSS 2.11%              cluster-route-3
-top        5.4 um straps, sign-off                   not run (workload failed)         cluster-route-5
+top        5.4 um straps, sign-off, 36 um bumps      VDD 1.62%, VSS 1.74%              cluster-route-6
 =========  ========================================  ================================  ===============
 
 The floorplan-stage analysis put all four partitions at their measured
 104.5 mW and read about 15% above sign-off on the grid of cluster-route-2. At
-36 um it still reads VDD above the top's 2.5% share, while 32.4 um bumps
-(108 per rail) meet it. The sign-off configuration feeds the 36 um pattern.
-The pitch is settled by the sign-off of the next routed top, and the chip should
-keep room for 32.4 um until then. Every IR figure rests on the SRAM powers
-above and is an estimate.
+36 um it read VDD above the top's 2.5% share, while 32.4 um bumps (108 per
+rail) met it. The sign-off configuration feeds the 36 um pattern, and the
+sign-off of the routed top of cluster-route-6, with M7 to M9 at 5.4 um and
+the M7 straps over the partitions doubled, reads 1.62% on VDD and 1.74% on
+VSS there:
+the 36 um pitch stands. Every IR figure rests on the SRAM powers above and is
+an estimate.
 
 Clocks
 ------

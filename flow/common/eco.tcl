@@ -89,36 +89,47 @@ if { $::env(ECO_EDIT_TCL) ne "" } {
 
 # Parasitics for repair
 # Every net is estimated from placement, the SPEF is read again over the
-# nets that it holds, and the nets that the edits above changed or made are
+# nets that it holds, and the nets that the edits changed or made are
 # estimated once more. The routed nets so keep their extracted parasitics,
 # and the resizer estimates each net that it changes or makes. Without the
 # estimate, a new net had no wire at all: the top's ECO stage read setup
 # +2.2 ps after its repairs and -60.4 ps once routed and extracted
 # (cluster-route-6), where four hold buffers that looked free stood on the
-# feature bus select's fanout. The estimate comes after the edits, because
-# database edits made after it stop the resizer (EST-0104).
-estimate_parasitics -placement
-foreach scene [sta::scenes] {
-  read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
-}
-set edited_nets 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
-  set name [$net getName]
-  if { [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net] } { continue }
-  set iterms [$net getITerms]
-  if { ![llength $iterms] } { continue }
-  set iterm [lindex $iterms 0]
-  set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  if { $pin eq "NULL" } {
-    utl::error FLW 898 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+# feature bus select's fanout. The estimate follows the edits, and is made
+# again after the late edits, because database edits left unestimated stop
+# the resizer (EST-0104).
+proc eco_estimate { } {
+  global block start_pins
+  estimate_parasitics -placement
+  foreach scene [sta::scenes] {
+    read_spef -corner $scene $::env(RESULTS_DIR)/6_final.spef
   }
-  est::estimate_parasitic_net [$pin net]
-  incr edited_nets
+  set edited_nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } { continue }
+    set name [$net getName]
+    if { [info exists start_pins($name)] && $start_pins($name) eq [net_pins $net] } { continue }
+    set iterms [$net getITerms]
+    if { ![llength $iterms] } { continue }
+    set iterm [lindex $iterms 0]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "NULL" } {
+      utl::error FLW 898 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    est::estimate_parasitic_net [$pin net]
+    incr edited_nets
+  }
+  utl::info FLW 897 "ECO edits: $edited_nets nets estimated from placement, the others from the SPEF"
+  report_worst_slack -max
+  report_worst_slack -min
 }
-utl::info FLW 897 "ECO edits: $edited_nets nets estimated from placement, the others from the SPEF"
-report_worst_slack -max
-report_worst_slack -min
+eco_estimate
+
+# the level's late edits, which read the estimated nets of the first ones
+if { [info exists ::env(ECO_LATE_EDIT_TCL)] && $::env(ECO_LATE_EDIT_TCL) ne "" } {
+  source $::env(ECO_LATE_EDIT_TCL)
+  eco_estimate
+}
 
 # slew, capacitance, setup and hold
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)

@@ -312,3 +312,4 @@ dict for { name cell } $faster {
   }
 }
 utl::info FLW 894 "[dict size $late_drivers] late leaf drivers of port registers: $bypassed trim buffers taken out, $swapped tree cells to SLVT"
+

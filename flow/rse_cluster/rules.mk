@@ -188,11 +188,17 @@ $(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
 # ECO on the routed top
 # Slew, capacitance, setup and hold are repaired on the routed database with
 # its extracted parasitics, and only the nets that changed, with their
-# neighbours, are routed again. The chain that ends on a flop whose QN also
-# feeds logic gets a buffer at its scan output port, as sign-off asks, and a
-# delay buffer left driving a leaf net of registers takes the tree's cell. Its database is the top's final result. The
-# settings stay out of config.mk, whose content stamps every stage from the
-# clock tree on.
+# neighbours, are routed again. The clock edits come first: far registers of
+# slow leaves get a buffer of their own, late port-register leaves lose trim
+# buffers (eco_clock.tcl), and, once those nets are estimated, the
+# partitions' clock pins get delay cells where their port registers lie
+# outside the clock report's window at SS or FF (eco_block_clock.tcl).
+# ECO_BLOCK_OFFSETS are the partitions' offsets at SS (WC) and FF (BC) in
+# the project's clock report (make clock-report-cluster) on the routed result
+# of this stage without that edit (cluster-eco-2, second run), and
+# ECO_BLOCK_LIMIT is 2 ps inside that report's window (BLOCK_CLOCK_WINDOW,
+# 30 ps). The stage's database is the top's final result. The settings stay out of
+# config.mk, whose content stamps every stage from the clock tree on.
 CLUSTER_FINAL := 7_eco
 CLUSTER_ECO_SETTINGS := \
   ECO_SLEW_MARGIN=10 \
@@ -202,13 +208,18 @@ CLUSTER_ECO_SETTINGS := \
   ECO_BUFFERED_PORTS="scan_out*" \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_EDIT_TCL=flow/rse_cluster/eco_clock.tcl \
+  ECO_LATE_EDIT_TCL=flow/rse_cluster/eco_block_clock.tcl \
   ECO_CLOCK_SLEW=60 \
   ECO_CLOCK_NEAR=15 \
   ECO_PORT_LATE=40 \
+  ECO_BLOCK_OFFSETS="u_forest0 {WC -12.3 BC -47.0} u_forest1 {WC -8.4 BC -43.3} u_forest2 {WC 15.6 BC -12.2} u_forest3 {WC 15.5 BC -12.3}" \
+  ECO_BLOCK_LIMIT=28 \
+  ECO_BLOCK_CELLS="BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L" \
   ECO_ROUTE_ITERATIONS=10
 
 $(CLUSTER_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl \
+	  flow/rse_cluster/eco_block_clock.tcl \
 	  --text '$(CLUSTER_ECO_SETTINGS)'
 
 $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
