@@ -215,7 +215,13 @@ are its findings.
        insertion is shorter. The skew budget is in the plan.
      - clock-tree stage and global route of cluster-route-4 and
        cluster-route-5; sign-off ``clocks`` of cluster-route-5: 2 of 603 port
-       registers (73.9 ps) and 25 clock pins at TT (134.7 ps) still over
+       registers (73.9 ps) and 25 clock pins at TT (134.7 ps) still over;
+       cluster-route-6 before its ECO stage: 436 port registers (65.5 ps)
+       and 22 pins (129.0 ps) over, the leaf trim's placement estimate
+       short of the routed gated branches; the ECO stage takes the extra
+       trim buffers out and buffers far registers: sign-off ``clocks`` of
+       cluster-eco-2 passes (38.1 ps against 44.4 ps, 53.6 ps at TT). The
+       trim's correlation at the clock-tree stage itself is not fixed.
    * - F2
      - The partition is signed off with a BUFx4 at its ``clk`` port, while
        the routed top gave the south pins 198 and 99 ps of slew at SS, and
@@ -275,8 +281,10 @@ are its findings.
      - forest-eco-2: 27 cells added, 3 resized, none moved, 76 nets routed
        again, 0 markers in 1,691 s, then stopped on local nets without a
        guide; forest-eco-3 with local guides: the same counts, 0 markers in
-       708 s, a routed database; the ECO stage of cluster-route-6 (running at
-       the time of its record)
+       708 s, a routed database; the top (cluster-eco-2, second run): 639
+       cells added, 40 removed, 54 resized, none moved, 1,335 nets routed
+       again, 0 markers in 4,587 s. The top's router time is still that of
+       a pass over the whole die.
    * - F8
      - ``feat_credit`` and ``model_error`` fell to the catch-all budget in the
        partition's sign-off configuration.

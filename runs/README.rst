@@ -277,11 +277,22 @@ will be needed.
    * - `cluster-route-6 <cluster-route-6.rst>`_
      - f09814a (ECO stage at 15748f2)
      - rse_cluster
-     - GDS; whole sign-off before the ECO stage (FAIL: hold at FF, clocks); ECO stage to GDS with 2 router markers, not signed off
+     - GDS; whole sign-off before the ECO stage (FAIL: hold at FF, clocks); ECO stage to GDS with 2 router markers (signed off in cluster-eco-2)
      - +1.3
      - 0
      - -11.9
      - 0
      - 0 router markers, sign-off DRC passes
      - 51,210
+     - 106,010 um2 die
+   * - `cluster-eco-2 <cluster-eco-2.rst>`_
+     - c7e7e42 (first run: 15748f2)
+     - rse_cluster
+     - ECO stage on cluster-route-6 to GDS, whole sign-off: every check passes (first run: FAIL, stage faults found and fixed)
+     - +2.2
+     - 0
+     - +8.4
+     - not run (incremental)
+     - 0 router markers, sign-off DRC and LVS pass
+     - 51,809
      - 106,010 um2 die

@@ -192,3 +192,11 @@ with the corner, move less from SS to FF (498.4 to 346.9 ps) than the
 partitions' port registers (303.5 to 188.6 ps inside the partition). The
 north pair, whose clock pins arrive earliest (111.4 and 115.0 ps at FF,
 against 146.2 ps for the south pair), falls out of the 30 ps window at FF.
+
+``python3 scripts/vt_share.py --limit 25`` on this result's netlist (the
+command of ``make vt-share-cluster``, run by hand because that target, named
+after the failing clock report on one make line, did not run)::
+
+    rse_cluster             51809    9603  18.5%   17416  33.6%   24790  47.8%
+    rse_cluster whole      163421   16215   9.9%   39096  23.9%  108110  66.2%  (rse_cluster + 4 x rse_forest)
+    vt share: PASS (SLVT at most 25% at every level)

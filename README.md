@@ -16,24 +16,24 @@ SRAMs.
 **The design is not signed off.** The partition `rse_forest` passes its whole
 sign-off run (`SIGNOFF PASS`, forest-route-3, rebuilt from an empty build
 folder with the same figures in forest-route-4 and forest-route-5). The top
-`rse_cluster` was last routed to GDS in cluster-route-6, on the views of
-forest-route-5. Its whole sign-off on the routed database before the ECO
-stage passes equivalence, RTL matching, the gate-level bench, power
-(454.3 mW), IR drop (1.62% VDD, 1.74% VSS against 2.5%), electrical rules,
-DRC, LVS, routing and the die-area goal, and meets setup at SS (+1.3 ps). It
-fails hold at FF (-11.9 ps, 119 endpoints), which the ECO stage repairs, and
-two clock items: 436 of 603 port registers up to 65.5 ps from the mean
-arrival against the 44.4 ps window, and 22 clock pins up to 129 ps at TT
-against 60 ps. The ECO stage now treats both (late trim buffers taken out,
-far registers given a buffer of their own) and routes incrementally to a
-database (forest-eco-3 on the partition). On this top it ran through with
-2 router markers left and its own extraction reading setup -60.4 ps, and its
-result has not been signed off ([runs/cluster-route-6](runs/cluster-route-6.rst)). Flat timing of the routed top meets setup and hold
-inside every instance and on every boundary path, and the core reset's paths
-into the south row now meet (+253.9 ps); the top's own hold at FF reads
--24.8 ps there. Open items stand in [signoff/pending](signoff/pending).
-Figures below come from the runs named beside them, recorded in
-[runs/](runs/README.rst) with their commits.
+`rse_cluster` was routed to GDS in cluster-route-6, on the views of
+forest-route-5, and its ECO stage on that routed database (second run of
+[runs/cluster-eco-2](runs/cluster-eco-2.rst), commit c7e7e42) passes every
+check of the top's sign-off: setup +2.2 ps at SS, hold +8.4 ps at FF, port
+registers within 38.1 ps of the mean (44.4 ps), clock pins 53.6 ps at TT,
+equivalence, RTL matching, the gate-level bench, power (454.3 mW), IR drop
+(1.62% VDD, 1.74% VSS against 2.5%), electrical rules, DRC, LVS and routing.
+Its verdict is not yet `SIGNOFF PASS` only because the top has no row in
+runs/signoff.csv, which a run with `--record` on the final build writes.
+Flat timing of that result meets setup and hold inside every instance, on
+every boundary path and at the top (hold +1.4 ps at FF), and the scan shift
+passes through all 24 chains. The project's own clock report fails at FF:
+the north partitions' port registers lie -47.0 and -43.3 ps from the top's
+against 30 ps; the ECO stage now adds delay cells ahead of those two clock
+pins (a3e0038). No release has been made: the release run from a clean
+checkout (`make signoff`) has not run. Open items stand in
+[signoff/pending](signoff/pending). Figures below come from the runs named
+beside them, recorded in [runs/](runs/README.rst) with their commits.
 
 The RTL is frozen at commit 4aca62d. After it an RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
@@ -42,20 +42,20 @@ a report, a review or a failing test, stated in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top routed: +1.3 ps before the ECO stage; flat: see runs/cluster-route-6 | forest-route-5, cluster-route-6 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top routed: -11.9 ps at FF before the ECO stage (119 endpoints) | forest-route-5, cluster-route-6 |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top after the ECO stage: +2.2 ps; flat: met in every instance and boundary (top +2.2 ps) | forest-route-5, cluster-eco-2 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top after the ECO stage: +8.4 ps at FF, +21.8 ps at SS; flat: top +1.4 ps at FF | forest-route-5, cluster-eco-2 |
 | APB clock, asynchronous | 5 ns | crossings pass | forest-route-3, cluster early run |
 | Stage interval, unpruned, four depth-6 trees per lane | at most 48 cycles | 48 cycles | bench `test=workload` |
 | BM25 rate | one document per 4 cycles | 4 cycles | bench `test=bm25_rate` |
 | Node step | exactly 2 cycles | 2 cycles (24 steps in 48 cycles) | bench `test=workload` |
 | Hand-off, score to the next stage's first feature beat | at most 8 cycles | assertion in `rse_cluster`, no failure in ten runs | bench, all runs |
 | Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 27,903 routed | forest-route-3 |
-| Top size | about 16,000 cells, 3 SRAMs | 43,551 synthesized, 51,210 routed before the ECO stage (the plan gives the causes by unit) | cluster-route-6 |
+| Top size | about 16,000 cells, 3 SRAMs | 43,551 synthesized, 51,210 routed before the ECO stage, 639 added and 40 removed by it (the plan gives the causes by unit) | cluster-route-6, cluster-eco-2 |
 | SLVT share | at most 25% | partition 5.9% routed; top 18.6% routed; cluster 9.9% | own check `vt-share-cluster`, cluster-route-6 |
 | Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.484% (sign-off); top 1.62% VDD, 1.74% VSS (sign-off, 36 um bumps) | forest-route-3, cluster-route-6 |
 | Coverage | 90% of lines and branches | partition 100% / 100%; top 100% / 99.6% | forest-route-3, doc/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 30 / 19; top 29 / 19 | forest-route-3, doc/verification.rst |
-| DRC and LVS | no error beyond a stock block's | partition: pass; top: LVS passes, no router marker, DRC passes | forest-route-5, cluster-route-6 |
+| DRC and LVS | no error beyond a stock block's | partition: pass; top after the ECO stage: DRC, LVS and routing pass, no router marker | forest-route-5, cluster-eco-2 |
 
 ## Tools
 
