@@ -152,6 +152,11 @@ Figure                                              Value             Run
 ``clk`` insertion, routed, SS / FF                  541.4 / 342.2 ps  cluster-route-5
 ``pclk`` insertion, routed, SS / FF                 266.4 / 153.8 ps  cluster-route-5
 ``clk`` / ``pclk`` port transition, SS              70.7 / 99.9 ps    cluster-route-5
+``clk`` registers' mean, after the ECO, SS / FF     509.1 / 327.7 ps  cluster-eco-2
+``clk`` port registers' mean, SS / FF               498.4 / 346.9 ps  cluster-eco-2
+``clk`` skew at SS, all registers, after the ECO    134.4 ps          cluster-eco-2
+``pclk`` registers' mean, after the ECO, SS / FF    250.9 / 145.7 ps  cluster-eco-2
+``clk`` / ``pclk`` port transition, SS              68.3 / 92.3 ps    cluster-eco-2
 ==================================================  ================  ===============
 
 The ``clk`` figures of cluster-route-2 come from its clock-tree stage with
@@ -323,8 +328,8 @@ SDC        clocks, modes and port budgets                            ``rse_clust
                                                                      ``rse_cluster.shift.sdc``
 =========  ========================================================  ==================================
 
-The views of the top come from its ECO stage, which had not finished its first
-run, so none of them has been written yet.
+The views of the top come from its ECO stage. ``make handoff`` writes them
+from the build's final databases; none is committed.
 
 What is signed off
 ------------------
@@ -335,15 +340,15 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as signed off.
 Item                    Result                                                       Run
 ======================  ===========================================================  ===============
 ``rse_forest``          ``SIGNOFF PASS``                                             forest-route-3
-``rse_cluster``         ``SIGNOFF FAIL`` on the routed database without its ECO       cluster-route-5
-                        stage: slack, electrical, clocks, ir, routing, drc, rtl
-                        and record
-flat timing             every boundary hold met, setup into ``u_forest3``            cluster-route-2
-                        -2.5 ps, hold inside ``u_forest2`` -8.4 ps and
-                        ``u_forest3`` -3.3 ps at FF
-own clock report        pass at SS, fail at FF (``u_forest2`` +31.3 ps)              cluster-route-2
-scan shift, 24 chains   pass                                                         cluster-route-2
-SLVT share              pass, 18.1% of the top and 9.7% of the cluster               cluster-route-2
+``rse_cluster``         every check passes after the ECO stage; not yet              cluster-eco-2
+                        ``SIGNOFF PASS``, since the run with ``--record`` that
+                        writes its row in runs/signoff.csv has not been made
+flat timing             met inside every instance, on every boundary path and        cluster-eco-2
+                        at the top (hold +1.4 ps at FF)
+own clock report        pass at SS, fail at FF (``u_forest0`` -47.0 ps,              cluster-eco-2
+                        ``u_forest1`` -43.3 ps against 30 ps)
+scan shift, 24 chains   pass                                                         cluster-eco-2
+SLVT share              pass, 18.5% of the top and 9.9% of the cluster               cluster-eco-2
 ======================  ===========================================================  ===============
 
 The top's open items, each with its reason, are listed in ``signoff/pending``.
