@@ -605,27 +605,41 @@ south instances missed, following the clock slew at their pins. Setup into
 ``u_forest3`` missed by 2.5 ps on 3 endpoints, which stands among the top's
 open items. The budgets have not been revised a second time.
 
-Figures still to be measured
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Figures measured in the routed top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make cluster-budgets`` measures, at each instance and for each group, the
-latest arrival at SS and the earliest change at FF against the budgets above.
-It has not been run on a routed top. The clock figures at the pins come from
-the own clock report of cluster-route-5 (table above), and the rest from the
-next routed top:
+``make cluster-budgets CLUSTER_BUDGET_STAGE=6_final`` measures, at each
+instance and for each group, the latest arrival at SS and the earliest change
+at FF, counted from the partition's clock pin plus the insertion of its
+abstract (278.1 ps at SS and 185.2 ps at FF in forest-route-5's views), and
+for the outputs the time that the top leaves before its capture. On the
+routed top of cluster-route-6 (before its ECO stage, which changed no path
+at these pins but hold buffers and clock cells), in ps:
 
-=============================================  ==========  =================================
-Figure                                         Where       Value
-=============================================  ==========  =================================
-latest arrival of ``feat_*`` and ``rst_n``     instances   not yet measured
-required time at the outputs                   instances   not yet measured
-earliest input change at FF                    instances   not yet measured
-routed length from the stage to the worst pin  instances   not yet measured
-clock transition at SS and FF                  instances   cluster-route-5, table above
-arrival offset at SS and FF                    instances   cluster-route-5, table above
-transition of the BUFx4_ASAP7_75t_R reference  partition   58.3 ps at SS, 28.0 ps at FF
-                                                           (forest-route-3, own clock report)
-=============================================  ==========  =================================
+==============  ==================  ==========  ==========  ==========  ==========
+Group           Budget, max / min   u_forest0   u_forest1   u_forest2   u_forest3
+==============  ==================  ==========  ==========  ==========  ==========
+``feat_*``      300 / -30           307.3       376.3       210.7       213.0
+earliest                            36.5        36.6        -17.3       -5.4
+``rst_n``       300 / -30           118.8       171.6       142.6       125.2
+scan inputs     266.7 / -30         452.0       418.3       300.8       304.2
+results         400 / -30           133.3       180.5       131.0       132.4
+scan outputs    355.6 / 0           414.7       424.1       292.6       324.1
+==============  ==================  ==========  ==========  ==========  ==========
+
+Every earliest change lies above the -30 ps minimum. The north row's feature
+inputs arrive 7.3 and 76.3 ps past their 300 ps maximum, the scan inputs of
+every instance in ``func`` past 266.7 ps, and the scan outputs of three
+instances need more than 355.6 ps outside. Flat timing still meets every
+boundary path of that build and of its ECO result (cluster-eco-2: setup into
+the instances +43.6 ps or more, out of them +250.2 ps or more), because the
+partition's own paths from those pins keep the rest of the period. The
+partition's budgets therefore do not bound the top as the plan meant them
+to; they have not been revised a second time, and the flat timing figures
+stand for the boundary. The clock figures at the pins come from the own
+clock report (cluster-eco-2, in runs/), and the transition of the
+BUFx4_ASAP7_75t_R reference is 58.3 ps at SS and 28.0 ps at FF
+(forest-route-3, own clock report).
 
 Risks
 -----

@@ -200,3 +200,43 @@ after the failing clock report on one make line, did not run)::
     rse_cluster             51809    9603  18.5%   17416  33.6%   24790  47.8%
     rse_cluster whole      163421   16215   9.9%   39096  23.9%  108110  66.2%  (rse_cluster + 4 x rse_forest)
     vt share: PASS (SLVT at most 25% at every level)
+
+Partition budgets measured in the routed top
+--------------------------------------------
+
+``make cluster-budgets CLUSTER_BUDGET_STAGE=6_final`` on cluster-route-6's routed
+database with its SPEF (build/rse_cluster/base/budgets_6_final.rpt), after
+two fixes to its script: the timing graph is built before the first pin
+property is read (the first try crashed with signal 11 in
+``Graph::pinVertices``), and only the partition instances are read, not the
+tap buffers named after them (``STA-0363`` on ``u_forest0_clock_buffer/clk``)::
+
+    period 888.9 ps, partition insertion 278.1 ps at SS, 185.2 ps at FF
+    instance   group        max(ps)    min(ps)  slack(ps)  worst_pin
+    u_forest0  features       307.3       36.5      219.1  u_forest0/feat_data[13]
+    u_forest0  reset          118.8       17.8      339.3  u_forest0/rst_n
+    u_forest0  scan_in        452.0      102.4      118.7  u_forest0/scan_in[1]
+    u_forest0  results        133.3          -      507.3  u_forest0/score_valid
+    u_forest0  scan_out       414.7          -      262.4  u_forest0/scan_out[1]
+    u_forest1  features       376.3       36.6      200.2  u_forest1/feat_data[11]
+    u_forest1  reset          171.6       37.9      285.9  u_forest1/rst_n
+    u_forest1  scan_in        418.3       67.8      171.8  u_forest1/scan_in[3]
+    u_forest1  results        180.5          -      495.1  u_forest1/score_data[19]
+    u_forest1  scan_out       424.1          -      277.9  u_forest1/scan_out[2]
+    u_forest2  features       210.7      -17.3      325.7  u_forest2/feat_data[100]
+    u_forest2  reset          142.6       16.2      302.7  u_forest2/rst_n
+    u_forest2  scan_in        300.8        7.5      281.4  u_forest2/scan_in[0]
+    u_forest2  results        131.0          -      519.9  u_forest2/score_valid
+    u_forest2  scan_out       292.6          -      398.4  u_forest2/scan_out[2]
+    u_forest3  features       213.0       -5.4      274.5  u_forest3/feat_data[23]
+    u_forest3  reset          125.2        3.6      320.2  u_forest3/rst_n
+    u_forest3  scan_in        304.2        5.9      280.6  u_forest3/scan_in[3]
+    u_forest3  results        132.4          -      499.8  u_forest3/score_data[0]
+    u_forest3  scan_out       324.1          -      378.8  u_forest3/scan_out[3]
+    worst features  max 376.3 ps, earliest change -17.3 ps
+    worst reset     max 171.6 ps, earliest change 3.6 ps
+    worst scan_in   max 452.0 ps, earliest change 5.9 ps
+    worst results   max 180.5 ps
+    worst scan_out  max 424.1 ps
+
+The plan compares these with the budgets.

@@ -18,6 +18,11 @@ if { [info exists ::env(BUDGET_SPEF)] && $::env(BUDGET_SPEF) != "" } {
   estimate_parasitics -placement
 }
 set_propagated_clock [all_clocks]
+# The timing graph is built before the first pin property is read: reading
+# an arrival first crashed OpenROAD (signal 11 in Graph::pinVertices) on
+# cluster-route-6's database.
+report_worst_slack -max
+report_worst_slack -min
 
 # insertion delay of the partition at SS and FF, from its views
 proc view_insertion { file } {
@@ -48,7 +53,9 @@ set groups {
 }
 set outputs {results scan_out}
 set worst [dict create]
-foreach instance [lsort [lmap cell [get_cells u_forest*] { get_full_name $cell }]] {
+# the partition instances only, not the tap buffers named after them
+foreach instance [lsort [lmap cell [get_cells u_forest*] {
+    expr { [get_property $cell ref_name] eq "rse_forest" ? [get_full_name $cell] : [continue] } }]] {
   set clock_pin [get_pins $instance/clk]
   set reference [expr { [get_property $clock_pin arrival_max_rise] + $insertion }]
   set reference_fast [expr { [get_property $clock_pin arrival_min_rise] + $insertion_fast }]
