@@ -48,7 +48,7 @@ test-forest-early: $(FOREST_DIR)/place.ok
 	signoff run signoff/rse_forest.toml --early $(FOREST_RESULTS)/3_place.odb \
 	  --out build/signoff-ci/rse_forest.early
 
-# hand-off views of both levels
+# hand-off views of both levels, with the flat timing reports
 # The partition's views are those that the top was built on.
 HANDOFF := build/handoff
 
@@ -67,6 +67,13 @@ handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef $(HANDOFF)/rse_cluster/rse_cluster.spef
 	cp $(CLUSTER_ABSTRACT)/rse_cluster.lef $(CLUSTER_ABSTRACT)/rse_cluster_*.lib $(HANDOFF)/rse_cluster/
 	cp constraints/rse_cluster.func.sdc constraints/rse_cluster.shift.sdc $(HANDOFF)/rse_cluster/
+	@test -f $(FLAT_DIR)/flat_timing.csv || { echo "handoff: no flat timing in $(FLAT_DIR): run make flat-timing first"; false; }
+	mkdir -p $(HANDOFF)/flat_timing
+	cp $(FLAT_DIR)/flat_timing.csv $(HANDOFF)/flat_timing/
+	for session in $(FLAT_DIR)/*_*/; do \
+	  name=$$(basename $$session); mkdir -p $(HANDOFF)/flat_timing/$$name; \
+	  cp $$session/*.rpt $$session/figures.tsv $(HANDOFF)/flat_timing/$$name/ || exit 1; \
+	done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	ls -lR $(HANDOFF)
 
