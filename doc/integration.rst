@@ -329,7 +329,12 @@ SDC        clocks, modes and port budgets                            ``rse_clust
 =========  ========================================================  ==================================
 
 The views of the top come from its ECO stage. ``make handoff`` writes them
-from the build's final databases; none is committed.
+from the build's final databases; none is committed. The folder
+``flat_timing/`` beside them holds the flat timing reports of that build
+(``flat_timing.csv`` and, for each mode and corner, the worst paths inside,
+into and out of each instance), and the rule stops when flat timing has not
+run. The cluster's Liberty views are written one corner a session from the
+functional constraints without a driving cell on the clock ports.
 
 What is signed off
 ------------------
