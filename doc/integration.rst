@@ -345,23 +345,21 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as signed off.
 Item                    Result                                                       Run
 ======================  ===========================================================  ===============
 ``rse_forest``          ``SIGNOFF PASS``                                             forest-route-3
-``rse_cluster``         every check passes after the ECO stage; not yet              cluster-eco-2
-                        ``SIGNOFF PASS``, since the run with ``--record`` that
-                        writes its row in runs/signoff.csv has not been made
-flat timing             met inside every instance, on every boundary path and        cluster-eco-2
-                        at the top (hold +1.4 ps at FF)
-own clock report        pass at SS, fail at FF (``u_forest0`` -47.0 ps,              cluster-eco-2
-                        ``u_forest1`` -43.3 ps against 30 ps)
-scan shift, 24 chains   pass                                                         cluster-eco-2
-SLVT share              pass, 18.5% of the top and 9.9% of the cluster               cluster-eco-2
+``rse_cluster``         ``SIGNOFF PASS`` after the ECO stage, 29 checks               cluster-eco-3
+flat timing             met inside every instance, on every boundary path and        cluster-eco-3
+                        at the top (hold +7.6 ps at the top, +2.8 ps inside the
+                        instances at FF)
+own clock report        pass at SS and FF (partitions -26.6 to +28.3 ps from the     cluster-eco-3
+                        top's port registers against 30 ps)
+scan shift, 24 chains   pass                                                         cluster-eco-3
+SLVT share              pass, 18.5% of the top and 9.9% of the cluster               cluster-eco-3
 ======================  ===========================================================  ===============
 
-The top's open items, each with its reason, are listed in ``signoff/pending``.
-The sign-off judges each level as given and does not judge flat timing or
-whether the budgets of the two levels match. The project's own flat timing
-and clock report cover those. Until the top passes its sign-off and its own
-checks, the block is not signed off and its views serve floorplanning and
-early timing only.
+Nothing stands in ``signoff/pending``. The sign-off judges each level as
+given and does not judge flat timing or whether the budgets of the two levels
+match; the project's own flat timing and clock report cover those. The
+signed-off build was made stage by stage in a kept build folder; the release
+run from a clean checkout has not been made, so no commit is a release yet.
 
 These limits hold even after sign-off:
 

@@ -296,3 +296,14 @@ will be needed.
      - 0 router markers, sign-off DRC and LVS pass
      - 51,809
      - 106,010 um2 die
+   * - `cluster-eco-3 <cluster-eco-3.rst>`_
+     - a3e0038 (route: f09814a)
+     - rse_cluster
+     - ECO stage on cluster-route-6 to GDS, whole sign-off: SIGNOFF PASS (29 passed), own checks pass
+     - +2.1
+     - 0
+     - +8.8
+     - not run (incremental)
+     - 0 router markers, sign-off DRC and LVS pass
+     - 51,811
+     - 106,010 um2 die

@@ -13,27 +13,29 @@ SRAMs.
 <img src="runs/images/rse_cluster_route6.png" width="220" alt="routed rse_cluster (cluster-route-6): four partitions around the spine, standard cells coloured by unit, SRAMs hatched">
 <img src="runs/images/rse_forest_route.png" width="150" alt="routed rse_forest (forest-route-3): SRAM bands north and south, lanes and feature buffers between">
 
-**The design is not signed off.** The partition `rse_forest` passes its whole
-sign-off run (`SIGNOFF PASS`, forest-route-3, rebuilt from an empty build
-folder with the same figures in forest-route-4 and forest-route-5). The top
-`rse_cluster` was routed to GDS in cluster-route-6, on the views of
-forest-route-5, and its ECO stage on that routed database (second run of
-[runs/cluster-eco-2](runs/cluster-eco-2.rst), commit c7e7e42) passes every
-check of the top's sign-off: setup +2.2 ps at SS, hold +8.4 ps at FF, port
-registers within 38.1 ps of the mean (44.4 ps), clock pins 53.6 ps at TT,
-equivalence, RTL matching, the gate-level bench, power (454.3 mW), IR drop
-(1.62% VDD, 1.74% VSS against 2.5%), electrical rules, DRC, LVS and routing.
-Its verdict is not yet `SIGNOFF PASS` only because the top has no row in
-runs/signoff.csv, which a run with `--record` on the final build writes.
-Flat timing of that result meets setup and hold inside every instance, on
-every boundary path and at the top (hold +1.4 ps at FF), and the scan shift
-passes through all 24 chains. The project's own clock report fails at FF:
-the north partitions' port registers lie -47.0 and -43.3 ps from the top's
-against 30 ps; the ECO stage now adds delay cells ahead of those two clock
-pins (a3e0038). No release has been made: the release run from a clean
-checkout (`make signoff`) has not run. Open items stand in
-[signoff/pending](signoff/pending). Figures below come from the runs named
-beside them, recorded in [runs/](runs/README.rst) with their commits.
+**Both levels pass their sign-off; release 1.0 has not been made.** The
+partition `rse_forest` gives `SIGNOFF PASS` (forest-route-3, rebuilt from an
+empty build folder with the same figures in forest-route-4 and
+forest-route-5). The top `rse_cluster`, routed in cluster-route-6 on the
+views of forest-route-5 (commit f09814a) and finished by its ECO stage at
+commit a3e0038, gives `SIGNOFF PASS` with 29 checks passed
+([runs/cluster-eco-3](runs/cluster-eco-3.rst)). Setup is +2.1 ps at SS and
+hold +8.8 ps at FF. Port registers lie within 38.1 ps of the mean (44.4 ps),
+and clock pins reach 53.6 ps at TT. Power is 454.3 mW, and IR drop 1.62% VDD
+and 1.74% VSS against 2.5%. Equivalence, RTL matching, the gate-level bench,
+electrical rules, DRC, LVS and routing pass. Its figures are the top's row in
+[runs/signoff.csv](runs/signoff.csv). On that build the project's own checks
+pass: flat timing (no negative slack inside the instances, on the boundary
+paths or at the top), the clock report at SS and FF, the scan shift through
+all 24 chains, and the SLVT share. `make handoff` writes the views of both
+levels. The ECO stage places the cells ahead of the north partitions' clock
+pins from the offsets that the clock report measured on the previous ECO
+result, because the stage's own estimate before routing read them 21 to 27 ps
+high. The signed-off build was made stage by stage in a kept build folder. No
+release run from a clean checkout (`make signoff`) has been made, so no
+commit is marked as release 1.0. signoff/pending is empty. Figures below come
+from the runs named beside them, recorded in [runs/](runs/README.rst) with
+their commits.
 
 The RTL is frozen at commit 4aca62d. After it an RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
@@ -42,20 +44,21 @@ a report, a review or a failing test, stated in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top after the ECO stage: +2.2 ps; flat: met in every instance and boundary (top +2.2 ps) | forest-route-5, cluster-eco-2 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top after the ECO stage: +8.4 ps at FF, +21.8 ps at SS; flat: top +1.4 ps at FF | forest-route-5, cluster-eco-2 |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top: +2.1 ps; flat: met in every instance and on every boundary path (top +2.1 ps) | forest-route-5, cluster-eco-3 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top: +8.8 ps at FF; flat: top +7.6 ps, inside the instances +2.8 ps at FF | forest-route-5, cluster-eco-3 |
+| Clock tree: port registers against the mean, clock-pin transition | within 44.4 ps (5% of the period); 60 ps at TT | top: 38.1 ps at SS, 36.0 ps at FF; 53.6 ps at TT; partitions within 30 ps of the top's port registers (own clock report, -26.6 to +28.3 ps) | cluster-eco-3 |
 | APB clock, asynchronous | 5 ns | crossings pass | forest-route-3, cluster early run |
 | Stage interval, unpruned, four depth-6 trees per lane | at most 48 cycles | 48 cycles | bench `test=workload` |
 | BM25 rate | one document per 4 cycles | 4 cycles | bench `test=bm25_rate` |
 | Node step | exactly 2 cycles | 2 cycles (24 steps in 48 cycles) | bench `test=workload` |
 | Hand-off, score to the next stage's first feature beat | at most 8 cycles | assertion in `rse_cluster`, no failure in ten runs | bench, all runs |
 | Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 27,903 routed | forest-route-3 |
-| Top size | about 16,000 cells, 3 SRAMs | 43,551 synthesized, 51,210 routed before the ECO stage, 639 added and 40 removed by it (the plan gives the causes by unit) | cluster-route-6, cluster-eco-2 |
-| SLVT share | at most 25% | partition 5.9% routed; top 18.6% routed; cluster 9.9% | own check `vt-share-cluster`, cluster-route-6 |
-| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.484% (sign-off); top 1.62% VDD, 1.74% VSS (sign-off, 36 um bumps) | forest-route-3, cluster-route-6 |
+| Top size | about 16,000 cells, 3 SRAMs | 43,551 synthesized, 51,811 after the ECO stage (the plan gives the causes by unit) | cluster-route-6, cluster-eco-3 |
+| SLVT share | at most 25% | partition 5.9% routed; top 18.5%; cluster 9.9% | own check `vt-share-cluster`, cluster-eco-3 |
+| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.484% (sign-off); top 1.62% VDD, 1.74% VSS (sign-off, 36 um bumps) | forest-route-3, cluster-eco-3 |
 | Coverage | 90% of lines and branches | partition 100% / 100%; top 100% / 99.6% | forest-route-3, doc/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 30 / 19; top 29 / 19 | forest-route-3, doc/verification.rst |
-| DRC and LVS | no error beyond a stock block's | partition: pass; top after the ECO stage: DRC, LVS and routing pass, no router marker | forest-route-5, cluster-eco-2 |
+| DRC and LVS | no error beyond a stock block's | partition: pass; top: DRC, LVS and routing pass, no router marker | forest-route-5, cluster-eco-3 |
 
 ## Tools
 
