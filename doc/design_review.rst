@@ -220,7 +220,8 @@ are its findings.
        and 22 pins (129.0 ps) over, the leaf trim's placement estimate
        short of the routed gated branches; the ECO stage takes the extra
        trim buffers out and buffers far registers: sign-off ``clocks`` of
-       cluster-eco-2 passes (38.1 ps against 44.4 ps, 53.6 ps at TT). The
+       cluster-eco-2 passes (38.1 ps against 44.4 ps, 53.6 ps at TT), and
+       the own clock report passes at SS and FF in cluster-eco-3. The
        trim's correlation at the clock-tree stage itself is not fixed.
    * - F2
      - The partition is signed off with a BUFx4 at its ``clk`` port, while
@@ -233,7 +234,11 @@ are its findings.
        partition's own port plus 10% (64.1 ps at SS, 30.8 ps at FF).
      - own clock report of cluster-route-5: pin transitions 19.7 to 21.1 ps
        at SS (198 ps before), window missed by 2.9 ps in the south row; flat
-       hold met inside every instance (runs/cluster-route-5.rst)
+       hold met inside every instance (runs/cluster-route-5.rst);
+       cluster-eco-3: the north pins behind a BUFx4 from the ECO stage at
+       46.6 and 48.4 ps (SS) and 25.0 and 26.2 ps (FF), every partition
+       within 30 ps of the top's port registers at SS and FF, flat hold
+       inside every instance +2.8 ps or more at FF
    * - F3
      - The top's flow read +1.4 ps after global-route repair and sign-off
        -35.1 ps after routing. The feature-bus paths from
@@ -244,7 +249,10 @@ are its findings.
        endpoint's global-route slack against sign-off's. A register stage on
        the model loader's outputs is prepared for the next build.
      - correlation table and sign-off setup of cluster-route-5 (-12.2 ps,
-       the feature-bus class losing up to 102 ps after global route)
+       the feature-bus class losing up to 102 ps after global route);
+       cluster-route-6 with the model loader's register stage and the K1
+       offset register (F10): +7.6 ps at global route, +1.3 ps at sign-off
+       of the routed database, +2.1 ps after the ECO stage (cluster-eco-3)
    * - F4
      - 407 pins over the slew limit in the middle stage buffers: the fill
        input of stages 1 and 2 is constant, so a shared module kept gates on
