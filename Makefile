@@ -79,14 +79,21 @@ handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
 
 # full build and sign-off of both levels from a clean checkout
 # The top is built by a second make once the partition's abstract exists,
-# because the top's rules pick the partition views when they are read.
-SIGNOFF_STEPS := signoff-build-forest signoff-build-cluster signoff-forest signoff-cluster \
-  test-xcheck forest-check scan-shift-forest scan-shift-cluster flat-timing \
-  clock-report-forest clock-report-cluster vt-share-forest vt-share-cluster handoff
+# because the top's rules pick the partition views when they are read. The
+# lanes run side by side as scripts/signoff_all.sh says, and both sign-off
+# runs apply the release bars there.
+SIGNOFF_LANE1 := signoff-build-forest
+SIGNOFF_LANE2 := signoff-forest test-xcheck forest-check scan-shift-forest clock-report-forest vt-share-forest
+SIGNOFF_LANE3 := signoff-build-cluster
+SIGNOFF_LANE4 := signoff-cluster
+SIGNOFF_LANE5 := scan-shift-cluster flat-timing clock-report-cluster vt-share-cluster handoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-build-forest signoff-build-cluster signoff-forest signoff-cluster
 signoff:
-	TEST_LOG_DIR=build/signoff-all scripts/run_tests.sh $(SIGNOFF_STEPS)
+	TEST_LOG_DIR=build/signoff-all SIGNOFF_FLAGS=--release SIGNOFF_LANE1="$(SIGNOFF_LANE1)" \
+	  SIGNOFF_LANE2="$(SIGNOFF_LANE2)" SIGNOFF_LANE3="$(SIGNOFF_LANE3)" SIGNOFF_LANE4="$(SIGNOFF_LANE4)" \
+	  SIGNOFF_LANE5="$(SIGNOFF_LANE5)" scripts/signoff_all.sh
 
 signoff-build-forest:
 	$(MAKE) --no-print-directory forest-final forest-abstract
@@ -95,7 +102,7 @@ signoff-build-cluster:
 	$(MAKE) --no-print-directory cluster-final cluster-eco cluster-abstract FOREST_VIEWS=$(FOREST_DIR)/abstract
 
 signoff-forest:
-	signoff run signoff/rse_forest.toml -j $(THREADS) --out build/signoff/rse_forest
+	signoff run signoff/rse_forest.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rse_forest
 
 signoff-cluster:
-	signoff run signoff/rse_cluster.toml -j $(THREADS) -D variant=$(CLUSTER_VARIANT) --out build/signoff/rse_cluster
+	signoff run signoff/rse_cluster.toml -j $(THREADS) $(SIGNOFF_FLAGS) -D variant=$(CLUSTER_VARIANT) --out build/signoff/rse_cluster

@@ -5,6 +5,10 @@ CLUSTER_OUT     := $(CLUSTER_DIR)/$(CLUSTER_VARIANT)
 CLUSTER_STAMPS  := $(CLUSTER_OUT)/stamps
 CLUSTER_CONFIG  := flow/rse_cluster/config.mk
 CLUSTER_THREADS ?= $(THREADS)
+# Detailed routing, fill, the final report and the ECO stage run at their own
+# count. The router's result follows its thread count, and the signed-off
+# top was routed at 12 (cluster-route-6, cluster-eco-3).
+CLUSTER_ROUTE_THREADS ?= 12
 CLUSTER_LOGS    := $(CLUSTER_DIR)/logs/asap7/rse_cluster/$(CLUSTER_VARIANT)
 CLUSTER_REPORTS := $(CLUSTER_DIR)/reports/asap7/rse_cluster/$(CLUSTER_VARIANT)
 
@@ -38,6 +42,7 @@ CLUSTER_ORFS = $(ORFS) NUM_CORES=$(CLUSTER_THREADS) DESIGN_CONFIG=$(CLUSTER_CONF
   WORK_HOME=$(CLUSTER_DIR) FLOW_VARIANT=$(CLUSTER_VARIANT) CLUSTER_RTL="$(CLUSTER_RTL)" \
   FOREST_VIEWS=$(FOREST_VIEWS) ADDITIONAL_GDS=$(FOREST_GDS) $(CLUSTER_SETTINGS)
 CLUSTER_RUN = $(CLUSTER_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2)
+CLUSTER_ROUTE_ORFS = $(CLUSTER_ORFS) NUM_CORES=$(CLUSTER_ROUTE_THREADS)
 
 .PHONY: cluster-synth cluster-floorplan cluster-place cluster-ir cluster-early cluster-clean
 
@@ -157,7 +162,7 @@ $(CLUSTER_OUT)/grt.ok: $(CLUSTER_RESULTS)/5_1_grt.odb
 
 # detailed route and fill cells
 $(CLUSTER_RESULTS)/5_route.odb: $(CLUSTER_OUT)/grt.ok
-	$(call timed,route,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call timed,route,$(CLUSTER_OUT)) $(CLUSTER_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # A count of markers given on the command line stands for a run that must
 # reach GDS with known router markers, and its record says so.
@@ -175,7 +180,7 @@ $(CLUSTER_STAMPS)/final: FORCE
 	  flow/common/stage_report.tcl
 
 $(CLUSTER_RESULTS)/6_final.odb: $(CLUSTER_OUT)/route.ok $(CLUSTER_STAMPS)/final
-	$(call timed,final,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call timed,final,$(CLUSTER_OUT)) $(CLUSTER_ROUTE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(CLUSTER_RESULTS)/6_final.gds: $(CLUSTER_RESULTS)/6_final.odb $(FOREST_GDS)
 	$(call timed,gds,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-gds
@@ -223,7 +228,8 @@ $(CLUSTER_STAMPS)/eco: FORCE
 	  --text '$(CLUSTER_ECO_SETTINGS)'
 
 $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
-	$(call timed,eco,$(CLUSTER_OUT)) $(call CLUSTER_RUN,flow/common/eco.tcl,7_eco) $(CLUSTER_ECO_SETTINGS)
+	$(call timed,eco,$(CLUSTER_OUT)) $(CLUSTER_ROUTE_ORFS) run RUN_SCRIPT=flow/common/eco.tcl \
+	  RUN_LOG_NAME_STEM=7_eco $(CLUSTER_ECO_SETTINGS)
 
 # streamed as the final stage streams, from a DEF in the same folder, since
 # the technology file finds its LEFs from there
