@@ -292,7 +292,9 @@ are its findings.
        708 s, a routed database; the top (cluster-eco-2, second run): 639
        cells added, 40 removed, 54 resized, none moved, 1,335 nets routed
        again, 0 markers in 4,587 s. The top's router time is still that of
-       a pass over the whole die.
+       a pass over the whole die: in cluster-eco-3 (1,339 nets) the
+       router's first pass took 15 min 40 s on 12 threads, and the first
+       pass of cluster-route-6's full detailed route 15 min 20 s.
    * - F8
      - ``feat_credit`` and ``model_error`` fell to the catch-all budget in the
        partition's sign-off configuration.

@@ -76,7 +76,7 @@ docutils (`.ci/run` installs the Python packages).
     make cluster-place      # top through placement, on the partition's abstract
     make cluster-final      # top routed to GDS
     make cluster-eco        # ECO stage on the routed top, its final result
-    make signoff            # both levels from a clean checkout, sign-off and own checks
+    make signoff            # both levels from a clean checkout, sign-off (release bars) and own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make flat-timing        # both levels flat in OpenSTA
     make scan-shift-forest scan-shift-cluster   # scan shift through every chain
@@ -84,7 +84,14 @@ docutils (`.ci/run` installs the Python packages).
     scripts/xcheck.sh       # four-state reset simulation in Icarus
 
 `build/` holds every result and is never committed. Stages rerun when the
-content of their inputs changes.
+content of their inputs changes. Thread counts are pinned, since a stage's
+result can follow its count (the router's does): 8 (`THREADS`) for every stage of the
+partition and for the top up to global route, 12 (`CLUSTER_ROUTE_THREADS`)
+for the top's detailed route, final stage and ECO stage. `make signoff` runs
+its steps in lanes (`scripts/signoff_all.sh`): the partition's sign-off and
+own checks beside the top's build, and the top's sign-off beside flat timing,
+the top's own checks and the hand-off views. It needs about 30 GB of memory
+while the top routes.
 
 ## Layout of the repository
 
