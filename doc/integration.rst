@@ -358,8 +358,10 @@ SLVT share              pass, 18.5% of the top and 9.9% of the cluster          
 Nothing stands in ``signoff/pending``. The sign-off judges each level as
 given and does not judge flat timing or whether the budgets of the two levels
 match; the project's own flat timing and clock report cover those. The
-signed-off build was made stage by stage in a kept build folder; the release
-run from a clean checkout has not been made, so no commit is a release yet.
+signed-off build was first made stage by stage in a kept build folder.
+Release 1.0 is commit 64d79c6: ``make signoff`` from a clean checkout rebuilt
+both levels file for file the same, both give SIGNOFF PASS with the release
+bars, and every own check passes (release-1.0 in the run records).
 
 These limits hold even after sign-off:
 

@@ -307,3 +307,14 @@ will be needed.
      - 0 router markers, sign-off DRC and LVS pass
      - 51,811
      - 106,010 um2 die
+   * - `release-1.0 <release-1.0.rst>`_
+     - 64d79c6
+     - both
+     - ``make signoff`` from a clean checkout: both levels to GDS, SIGNOFF PASS at both with the release bars, 14 of 14 steps pass, 19,414 s
+     - +2.1 (top), +20.4 (partition)
+     - 0
+     - +8.8 (top), +3.8 (partition)
+     - as cluster-route-6
+     - 0 router markers, sign-off DRC and LVS pass
+     - 51,811
+     - 106,010 um2 die

@@ -13,29 +13,28 @@ SRAMs.
 <img src="runs/images/rse_cluster_route6.png" width="220" alt="routed rse_cluster (cluster-route-6): four partitions around the spine, standard cells coloured by unit, SRAMs hatched">
 <img src="runs/images/rse_forest_route.png" width="150" alt="routed rse_forest (forest-route-3): SRAM bands north and south, lanes and feature buffers between">
 
-**Both levels pass their sign-off; release 1.0 has not been made.** The
-partition `rse_forest` gives `SIGNOFF PASS` (forest-route-3, rebuilt from an
-empty build folder with the same figures in forest-route-4 and
-forest-route-5). The top `rse_cluster`, routed in cluster-route-6 on the
-views of forest-route-5 (commit f09814a) and finished by its ECO stage at
-commit a3e0038, gives `SIGNOFF PASS` with 29 checks passed
-([runs/cluster-eco-3](runs/cluster-eco-3.rst)). Setup is +2.1 ps at SS and
-hold +8.8 ps at FF. Port registers lie within 38.1 ps of the mean (44.4 ps),
-and clock pins reach 53.6 ps at TT. Power is 454.3 mW, and IR drop 1.62% VDD
-and 1.74% VSS against 2.5%. Equivalence, RTL matching, the gate-level bench,
-electrical rules, DRC, LVS and routing pass. Its figures are the top's row in
-[runs/signoff.csv](runs/signoff.csv). On that build the project's own checks
-pass: flat timing (no negative slack inside the instances, on the boundary
-paths or at the top), the clock report at SS and FF, the scan shift through
-all 24 chains, and the SLVT share. `make handoff` writes the views of both
-levels. The ECO stage places the cells ahead of the north partitions' clock
-pins from the offsets that the clock report measured on the previous ECO
-result, because the stage's own estimate before routing read them 21 to 27 ps
-high. The signed-off build was made stage by stage in a kept build folder. No
-release run from a clean checkout (`make signoff`) has been made, so no
-commit is marked as release 1.0. signoff/pending is empty. Figures below come
-from the runs named beside them, recorded in [runs/](runs/README.rst) with
-their commits.
+**Release 1.0 is commit 64d79c6, and both levels are signed off.** From a
+clean checkout with an empty build folder, `make signoff` rebuilt both levels
+to GDS, the top's ECO stage included, in 19,414 s, and ended with 14 of 14
+steps passed ([runs/release-1.0](runs/release-1.0.rst)): the partition
+`rse_forest` and the top `rse_cluster` both give `SIGNOFF PASS` with the
+release bars, and the project's own checks, flat timing and `make handoff`
+pass. The release reproduced, file for file, the build that was made stage by
+stage before it (forest-route-5; cluster-route-6 with its ECO stage,
+[runs/cluster-eco-3](runs/cluster-eco-3.rst)), so the figures below hold for
+it. Setup is +2.1 ps at SS and hold +8.8 ps at FF at the top. Port registers
+lie within 38.1 ps of the mean (44.4 ps), and clock pins reach 53.6 ps at
+TT. Power is 454.3 mW, and IR drop 1.62% VDD and 1.74% VSS against 2.5%.
+Equivalence, RTL matching, the gate-level bench, electrical rules, DRC, LVS
+and routing pass. The top's figures are its row in
+[runs/signoff.csv](runs/signoff.csv). The ECO stage places the cells ahead of
+the north partitions' clock pins from the offsets that the clock report
+measured on a previous ECO result, because the stage's own estimate before
+routing read them 21 to 27 ps high. Margins are thin (top setup +2.1 ps,
+hold inside the north instances +2.8 ps at FF in flat timing), and the top
+exceeds some partition budgets that flat timing still meets (see the plan).
+signoff/pending is empty. Figures below come from the runs named beside them,
+recorded in [runs/](runs/README.rst) with their commits.
 
 The RTL is frozen at commit 4aca62d. After it an RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
