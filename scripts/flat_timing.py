@@ -21,6 +21,7 @@ INSTANCES = ["u_forest0", "u_forest1", "u_forest2", "u_forest3"]
 SCOPES = [(instance, "endpoints") for instance in INSTANCES] + [("top", "endpoints")] + [
     (instance, direction) for instance in INSTANCES for direction in ("into", "out")]
 CHECKS = {"ss": ["setup", "hold"], "ff": ["hold"]}
+BUDGET_GROUPS = ["features", "reset", "scan_in", "results", "scan_out"]
 CORNER_LIBS = {"ss": "WC_NLDM_LIB_FILES", "ff": "BC_NLDM_LIB_FILES"}
 NO_TOP = "no top parasitics"
 
@@ -73,6 +74,7 @@ class Session:
         self.seconds = 0
         self.error = None
         self.rows = []
+        self.budgets = []
         self.info = {}
 
     def inputs(self):
@@ -83,7 +85,8 @@ class Session:
 
     def run(self, libs):
         self.folder.mkdir(parents=True, exist_ok=True)
-        for name in ("figures.tsv", "info.tsv", "check_setup.rpt", "boundary_setup.rpt", "boundary_hold.rpt"):
+        for name in ("figures.tsv", "info.tsv", "check_setup.rpt", "boundary_setup.rpt", "boundary_hold.rpt",
+                     "budgets.tsv", "budget_paths.rpt"):
             (self.folder / name).unlink(missing_ok=True)
         env = dict(os.environ)
         # sta runs from the project root, where the SDC finds its includes
@@ -140,6 +143,18 @@ class Session:
         empty = [f"{row['check']} {row['scope']} {row['paths']}" for row in self.rows if int(row["count"]) == 0]
         if empty:
             self.error = f"no timed paths for {', '.join(empty)}"
+            return
+        with open(self.folder / "budgets.tsv") as table:
+            self.budgets = list(csv.DictReader(table, delimiter="\t"))
+        expected = {(instance, group) for instance in INSTANCES for group in BUDGET_GROUPS}
+        found = {(row["instance"], row["group"]) for row in self.budgets}
+        if found != expected or len(self.budgets) != len(expected):
+            self.error = f"budgets.tsv is incomplete: {sorted(expected - found)[:4]}"
+            return
+        for row in self.budgets:
+            float(row["late_ps"])
+            float(row["early_ps"])
+            float(row["transition_ps"])
 
     def label(self):
         return NO_TOP if not self.top_spef else ""
@@ -246,6 +261,17 @@ def main():
                     writer.writerow([session.mode, session.corner, check, scope, paths, row["wns_ps"],
                                      row["tns_ps"], row["failing"], row["count"],
                                      session.label() or "top and partition"])
+    with open(Path(args.out) / "budgets.csv", "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["mode", "corner", "instance", "group", "late_ps", "late_pin", "early_ps", "early_pin",
+                         "reference", "reference_late_ps", "reference_early_ps", "top_registers", "top_late_ps",
+                         "transition_ps", "transition_pin"])
+        for session in sessions:
+            for row in session.budgets if not session.error else []:
+                writer.writerow([session.mode, session.corner] + [row[key] for key in (
+                    "instance", "group", "late_ps", "late_pin", "early_ps", "early_pin", "reference",
+                    "reference_late_ps", "reference_early_ps", "top_registers", "top_late_ps",
+                    "transition_ps", "transition_pin")])
     for session in sessions:
         if session.error:
             continue
@@ -259,6 +285,7 @@ def main():
         print(f"{session.mode} {session.corner}: {state} ({session.seconds:.0f} s, log {session.folder}/sta.log){label}")
     if failed:
         (Path(args.out) / "flat_timing.csv").unlink(missing_ok=True)
+        (Path(args.out) / "budgets.csv").unlink(missing_ok=True)
         print(f"flat timing FAILED: {len(failed)} of {len(sessions)} sessions{label}")
         return 1
     violated = sum(1 for session in sessions for row in session.rows if float(row["wns_ps"]) < 0)

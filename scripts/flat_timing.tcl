@@ -254,6 +254,140 @@ foreach check $checks {
 }
 close $figures
 
+# partition port budgets at each instance
+# Every figure counts from the clock at the instance's reference register,
+# the one nearest the mean arrival of the partition's own registers, which
+# is the register that at_mean_arrival picks in the partition's SDC. An
+# input is read at its loads inside the partition and an output at its
+# driver there, so each figure also holds the partition's short wire between
+# the pin and that cell. Uncertainty is that of both levels' SDCs. The
+# transition at an input's first cells is kept as well, since the partition's
+# sign-off drove every input with a BUFx4_ASAP7_75t_R.
+set period [get_property [get_clocks clk] period]
+set setup_uncertainty 25.0
+set hold_uncertainty 8.0
+set groups {
+  features in {feat_valid feat_load feat_data*}
+  reset    in {rst_n}
+  scan_in  in {scan_en scan_in*}
+  results  out {feat_credit score_valid score_data* model_error}
+  scan_out out {scan_out*}
+}
+
+proc rising_falling {pin property} {
+  list [get_property $pin ${property}_rise] [get_property $pin ${property}_fall]
+}
+
+# registers of each scope
+set register_arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early]} continue
+  dict lappend register_arrivals [scope_of $name] [list $name $late $early]
+}
+
+set budgets [open $out/budgets.tsv w]
+puts $budgets [join {instance group late_ps late_pin early_ps early_pin reference reference_late_ps
+  reference_early_ps top_registers top_late_ps transition_ps transition_pin} \t]
+close [open $out/budget_paths.rpt w]
+foreach instance $instances {
+  if {![dict exists $register_arrivals $instance]} { fail "no clocked registers in $instance" }
+
+  # reference register
+  set registers [dict get $register_arrivals $instance]
+  set sum 0.0
+  foreach register $registers {
+    lassign $register name late early
+    set sum [expr {$sum + ($late + $early) / 2}]
+  }
+  set mean [expr {$sum / [llength $registers]}]
+  set reference ""
+  foreach register $registers {
+    lassign $register name late early
+    set distance [expr {abs(($late + $early) / 2 - $mean)}]
+    if {$reference eq "" || $distance < $best} {
+      set best $distance
+      set reference $register
+    }
+  }
+  lassign $reference reference_name reference_late reference_early
+
+  # worst pin of each group
+  set rows {}
+  set top_clock_pins [dict create]
+  foreach {group direction patterns} $groups {
+    set worst_late ""
+    set worst_early ""
+    set worst_slew [list 0.0 -]
+    foreach pattern $patterns {
+      foreach port_pin [get_pins $instance/$pattern] {
+        set port [get_full_name $port_pin]
+        set cells {}
+        foreach pin [get_pins -of_objects [get_nets $port]] {
+          if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "${direction}put"} {
+            lappend cells $pin
+          }
+        }
+        if {![llength $cells]} { fail "no cell at $port inside $instance" }
+        foreach pin $cells {
+          if {$direction eq "in"} {
+            set arrival [tcl::mathfunc::max {*}[rising_falling $pin arrival_max]]
+            if {![string is double -strict $arrival] || $arrival < -1e20} continue
+            set first [tcl::mathfunc::min {*}[rising_falling $pin arrival_min]]
+            set late [expr {$arrival - $reference_late}]
+            set early [expr {$first - $reference_early}]
+            set slew [tcl::mathfunc::max {*}[rising_falling $pin slew_max]]
+            if {$slew > [lindex $worst_slew 0]} { set worst_slew [list $slew $port] }
+          } else {
+            lassign [rising_falling $pin arrival_max] rise fall
+            lassign [rising_falling $pin slack_max] rise_slack fall_slack
+            if {![string is double -strict $rise_slack] || abs($rise_slack) > 1e20} continue
+            set required [expr {min($rise + $rise_slack, $fall + $fall_slack)}]
+            set late [expr {$reference_early + $period - $setup_uncertainty - $required}]
+            lassign [rising_falling $pin arrival_min] rise fall
+            lassign [rising_falling $pin slack_min] rise_slack fall_slack
+            set required [expr {max($rise - $rise_slack, $fall - $fall_slack)}]
+            set early [expr {$reference_late + $hold_uncertainty - $required}]
+          }
+          if {$worst_late eq "" || $late > [lindex $worst_late 0]} { set worst_late [list $late $port $pin] }
+          if {$worst_early eq "" || $early < [lindex $worst_early 0]} { set worst_early [list $early $port $pin] }
+        }
+        if {$group ni {features reset results}} continue
+        if {$direction eq "in"} {
+          set ends [get_fanin -to $cells -startpoints_only -flat -only_cells]
+        } else {
+          set ends [get_fanout -from $cells -endpoints_only -flat -only_cells]
+        }
+        foreach cell $ends {
+          set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+          if {[llength $clock_pin] && [scope_of [get_full_name $cell]] eq "top"} {
+            dict set top_clock_pins [get_full_name $clock_pin] [get_property $clock_pin arrival_max_rise]
+          }
+        }
+      }
+    }
+    if {$worst_late eq ""} { fail "no timed pin in $instance $group" }
+    lappend rows $group $worst_late $worst_early $worst_slew
+    if {$corner eq "ss"} {
+      report_checks -through [lindex $worst_late 2] -path_delay max -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 >> $out/budget_paths.rpt
+    }
+    report_checks -through [lindex $worst_early 2] -path_delay min -format full_clock_expanded \
+      -fields {slew cap fanout} -digits 1 >> $out/budget_paths.rpt
+  }
+  if {![dict size $top_clock_pins]} { fail "no top register at the ports of $instance" }
+  set top_late [expr {[tcl::mathop::+ {*}[dict values $top_clock_pins]] / [dict size $top_clock_pins]}]
+  foreach {group worst_late worst_early worst_slew} $rows {
+    puts $budgets [format "%s\t%s\t%.1f\t%s\t%.1f\t%s\t%s\t%.1f\t%.1f\t%d\t%.1f\t%.1f\t%s" $instance $group \
+      {*}[lrange $worst_late 0 1] {*}[lrange $worst_early 0 1] $reference_name $reference_late \
+      $reference_early [dict size $top_clock_pins] $top_late {*}$worst_slew]
+  }
+}
+close $budgets
+
 note seconds [expr {[clock seconds] - $started}]
 close $info_file
 puts "flat timing $mode $corner done"

@@ -273,19 +273,23 @@ if { [llength $lead_window] && !$srams } {
   fail "no SRAM with a lane found"
 }
 
-# hardened blocks against the top's port registers
-# CLOCK_REPORT_BLOCKS pairs a block's master with its own clock report at
-# this corner, whose port-register mean is the block's insertion. The
-# transition at the block's clock port in that report, with its own driving
-# cell, bounds the transition at the block's clock pin here.
+# hardened blocks against the top's registers at their ports
+# CLOCK_REPORT_BLOCKS gives, for each block master, its own clock report at
+# this corner and the clock reference written beside its view. The block's
+# budgets count from its reference register, whose latency from the clock
+# pin the reference file gives, and the top's registers at the block's
+# functional ports launch and capture every boundary path. The transition at
+# the block's clock port in its own report, with its own driving cell, bounds
+# the transition at the block's clock pin here.
 if { [info exists ::env(CLOCK_REPORT_BLOCKS)] && $::env(CLOCK_REPORT_BLOCKS) != "" } {
+  source [file dirname [info script]]/block_ports.tcl
   set window $::env(CLOCK_REPORT_BLOCK_WINDOW)
   set margin $::env(CLOCK_REPORT_BLOCK_SLEW_MARGIN)
   out ""
-  out "block port registers against the top's port registers, allowed +-$window ps"
+  out "block reference register against the mean of the top's registers at its ports, allowed +-$window ps"
+  out "(in brackets: the number of those registers and their span against the reference)"
   out "block clock pin transition against the block's clock port, allowed $margin% above"
-  foreach { master file } $::env(CLOCK_REPORT_BLOCKS) {
-    set insertion [dict create]
+  foreach { master file reference_file } $::env(CLOCK_REPORT_BLOCKS) {
     set port_slew [dict create]
     if { [file readable $file] } {
       set channel [open $file]
@@ -296,57 +300,56 @@ if { [info exists ::env(CLOCK_REPORT_BLOCKS)] && $::env(CLOCK_REPORT_BLOCKS) != 
         continue
       }
       foreach line $lines {
-        if { [regexp {^(\S+)\s+port registers\s+\d+\s+\S+\s+(\S+)} $line -> clock mean] } {
-          dict set insertion $clock $mean
-        }
         if { [regexp {^(\S+)\s+port \S+\s+transition\s+(\S+)} $line -> clock value] } {
           dict set port_slew $clock $value
         }
       }
     }
-    if { ![dict size $insertion] } {
-      fail "no port-register figures for $master in $file"
+    if { ![dict size $port_slew] } {
+      fail "no clock port transition for $master in $file"
+      continue
+    }
+    if { [catch { block_reference_latency $reference_file } latency] } {
+      fail "no clock reference for $master: $latency"
       continue
     }
     set placed 0
     foreach inst [$block getInsts] {
       if { [[$inst getMaster] getName] != $master } { continue }
       incr placed
-      set clock_pins 0
-      foreach iterm [$inst getITerms] {
-        if { ![$iterm isInputSignal] } { continue }
-        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        set clocks [get_property $pin clocks]
-        if { ![llength $clocks] } { continue }
-        incr clock_pins
-        set clock [get_name [lindex $clocks 0]]
-        if { ![dict exists $insertion $clock] || ![dict exists $port_means $clock] } {
-          fail "no port-register mean of clock $clock for [$inst getName]"
-          continue
-        }
-        set pin_arrival [get_property $pin arrival_max_rise]
-        set inside [expr { $pin_arrival + [dict get $insertion $clock] }]
-        set offset [expr { $inside - [dict get $port_means $clock] }]
-        set pin_slew [transition $pin]
-        set pin_limit none
-        if { [dict exists $port_slew $clock] } {
-          set pin_limit [format %.1f [expr { [dict get $port_slew $clock] * (1 + $margin / 100.0) }]]
-        }
-        out [format "  %-12s pin %8.1f  + block %8.1f  = %8.1f  top %8.1f  offset %+6.1f  transition %6.1f  limit %6s" \
-          [$inst getName] $pin_arrival [dict get $insertion $clock] $inside [dict get $port_means $clock] $offset \
-          $pin_slew $pin_limit]
-        if { abs($offset) > $window } {
-          fail [format "%s port registers lie %+.1f ps from the top's" [$inst getName] $offset]
-        }
-        if { $pin_limit == "none" } {
-          fail "no clock port transition of clock $clock for [$inst getName] in $file"
-        } elseif { $pin_slew > $pin_limit } {
-          fail [format "%s clock pin transition %.1f ps above %s ps, the block's clock port plus %s%%" \
-            [$inst getName] $pin_slew $pin_limit $margin]
-        }
-      }
-      if { !$clock_pins } {
+      set pin [sta::find_pin [$inst getName]/clk]
+      set clocks [get_property $pin clocks]
+      if { ![llength $clocks] } {
         fail "no clock reaches [$inst getName]"
+        continue
+      }
+      set clock [get_name [lindex $clocks 0]]
+      set registers [block_port_registers [$inst getName]]
+      if { ![llength $registers] } {
+        fail "no top registers at the ports of [$inst getName]"
+        continue
+      }
+      set times [lmap register $registers { get_property [sta::find_pin [$register getName]/CLK] arrival_max_rise }]
+      lassign [summary $times] low mean high
+      set pin_arrival [get_property $pin arrival_max_rise]
+      set inside [expr { $pin_arrival + $latency }]
+      set offset [expr { $inside - $mean }]
+      set pin_slew [transition $pin]
+      set pin_limit none
+      if { [dict exists $port_slew $clock] } {
+        set pin_limit [format %.1f [expr { [dict get $port_slew $clock] * (1 + $margin / 100.0) }]]
+      }
+      out [format "  %-12s pin %8.1f  + reference %8.1f  = %8.1f  top %8.1f (%d, %+.1f to %+.1f)  offset %+6.1f  transition %6.1f  limit %6s" \
+        [$inst getName] $pin_arrival $latency $inside $mean [llength $registers] [expr { $low - $inside }] \
+        [expr { $high - $inside }] $offset $pin_slew $pin_limit]
+      if { abs($offset) > $window } {
+        fail [format "%s reference register lies %+.1f ps from the top's registers at its ports" [$inst getName] $offset]
+      }
+      if { $pin_limit == "none" } {
+        fail "no clock port transition of clock $clock for [$inst getName] in $file"
+      } elseif { $pin_slew > $pin_limit } {
+        fail [format "%s clock pin transition %.1f ps above %s ps, the block's clock port plus %s%%" \
+          [$inst getName] $pin_slew $pin_limit $margin]
       }
     }
     if { !$placed } {

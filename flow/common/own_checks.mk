@@ -4,10 +4,10 @@ OWN_CLUSTER    := $(OWN_CHECKS_DIR)/rse_cluster
 OWN_CASES      := $(OWN_CHECKS_DIR)/cases
 
 # inputs, by default the final results of each level
-FOREST_CLOCK_ODB  ?= $(FOREST_RESULTS)/6_final.odb
+FOREST_CLOCK_ODB  ?= $(FOREST_RESULTS)/$(FOREST_FINAL).odb
 FOREST_CLOCK_SDC  ?= $(basename $(FOREST_CLOCK_ODB)).sdc
-FOREST_CLOCK_SPEF ?= $(FOREST_RESULTS)/6_final.spef
-FOREST_VT_INPUT   ?= $(FOREST_RESULTS)/6_final.v
+FOREST_CLOCK_SPEF ?= $(FOREST_RESULTS)/$(FOREST_FINAL).spef
+FOREST_VT_INPUT   ?= $(FOREST_RESULTS)/$(FOREST_FINAL).v
 
 CLUSTER_CLOCK_ODB  ?= $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).odb
 CLUSTER_CLOCK_SDC  ?= $(basename $(CLUSTER_CLOCK_ODB)).sdc
@@ -22,12 +22,12 @@ CLUSTER_VT_INPUT   ?= $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v
 # still keeps about 700 ps of logic budget for its 300 ps of compare and
 # address mux. The lead is set at SS, so the window applies there and FF is
 # reported only.
-SRAM_LEAD_WINDOW ?= 25 75
+SRAM_LEAD_WINDOW ?= 30 75
 
-# Both levels count their port budgets from the mean arrival at their own port
-# registers, so an offset between the partition's port registers and the
-# top's moves slack one for one across every interface path. The window is
-# about the 25 ps of setup uncertainty that each path carries for clock error.
+# The partition's budgets count from its reference register, and the top's
+# registers at its ports launch and capture every boundary path, so an offset
+# between the two moves each boundary figure one for one. The budgets carry
+# this window as their margin.
 BLOCK_CLOCK_WINDOW ?= 30
 
 # The partition's sign-off drives its clock port with a BUFx4_ASAP7_75t_R, and
@@ -67,7 +67,7 @@ clock-report-cluster:
 	status=0; for corner in $(OWN_CORNERS); do \
 	  $(call clock_report,$(FOREST_ORFS),$(OWN_CLUSTER)/rse_forest_$$corner.rpt,$(FOREST_CLOCK_ODB),$(FOREST_CLOCK_SDC),$(FOREST_CLOCK_SPEF),$$corner) \
 	    || status=1; \
-	  $(call clock_report,$(CLUSTER_ORFS),$(OWN_CLUSTER)/clock_$$corner.rpt,$(CLUSTER_CLOCK_ODB),$(CLUSTER_CLOCK_SDC),$(CLUSTER_CLOCK_SPEF),$$corner,CLOCK_REPORT_BLOCKS="rse_forest $(abspath $(OWN_CLUSTER))/rse_forest_$$corner.rpt" CLOCK_REPORT_BLOCK_WINDOW=$(BLOCK_CLOCK_WINDOW) CLOCK_REPORT_BLOCK_SLEW_MARGIN=$(BLOCK_CLOCK_SLEW_MARGIN)) \
+	  $(call clock_report,$(CLUSTER_ORFS),$(OWN_CLUSTER)/clock_$$corner.rpt,$(CLUSTER_CLOCK_ODB),$(CLUSTER_CLOCK_SDC),$(CLUSTER_CLOCK_SPEF),$$corner,CLOCK_REPORT_BLOCKS="rse_forest $(abspath $(OWN_CLUSTER))/rse_forest_$$corner.rpt $(abspath $(FOREST_VIEWS))/rse_forest_$$corner.reference" CLOCK_REPORT_BLOCK_WINDOW=$(BLOCK_CLOCK_WINDOW) CLOCK_REPORT_BLOCK_SLEW_MARGIN=$(BLOCK_CLOCK_SLEW_MARGIN)) \
 	    || status=1; \
 	done; \
 	grep -h "^FAIL\|^clock report" $(OWN_CLUSTER)/rse_forest_*.rpt $(OWN_CLUSTER)/clock_*.rpt; exit $$status
