@@ -6,7 +6,8 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # port groups
-set feature_inputs [get_ports {feat_valid feat_load feat_data[*] rst_n}]
+set feature_inputs [get_ports {feat_valid feat_load feat_data[*]}]
+set reset_input    [get_ports rst_n]
 set result_outputs [get_ports {feat_credit score_valid score_data[*] model_error}]
 set scan_inputs    [get_ports {scan_en scan_in[*]}]
 set scan_outputs   [get_ports {scan_out[*]}]
@@ -34,25 +35,31 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # port budgets
-# The derivation from the top floorplan and its revision from flat timing are
-# in the plan. The feature inputs come from a register stage beside the
-# partition's pins and rst_n from the top's reset register. The minimum
-# delays are negative because at FF the top's register stages can change
-# their outputs up to 24 ps before the partition's registers are clocked.
-set feature_input_max 300
-set feature_input_min -30
-# the results go to capture registers 20 to 60 um away in the top's spine
-set result_output_max 400
-set result_output_min -30
-# scan ports belong to chains of the top and scale with the shift clock
-set scan_input_max  [expr {0.3 * $clock_period}]
-set scan_input_min  -30
-set scan_output_max [expr {0.4 * $clock_period}]
-set scan_output_min 0
+# Revised once from flat timing of the signed-off top with extracted
+# parasitics at both levels, measured from the same reference as below. Each
+# maximum is the latest figure of the four instances plus 30 ps and each
+# minimum the earliest less 30 ps, rounded outward to 10 ps. The 30 ps is the
+# window within which the top holds its registers at each instance's ports
+# around this reference. The plan gives the figures and their derivation.
+set feature_input_max 320
+set feature_input_min -10
+set reset_input_max 180
+set reset_input_min 0
+set result_output_max 160
+set result_output_min -40
+# Scan ports belong to chains of the top. Their maxima of 430 and 420 ps by
+# the rule are taken up to half the period, so that they scale with the shift
+# clock.
+set scan_input_max  [expr {0.5 * $clock_period}]
+set scan_input_min  0
+set scan_output_max [expr {0.5 * $clock_period}]
+set scan_output_min 70
 
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max $feature_input_max $feature_inputs
 set_input_delay {*}$outside -min $feature_input_min $feature_inputs
+set_input_delay {*}$outside -max $reset_input_max $reset_input
+set_input_delay {*}$outside -min $reset_input_min $reset_input
 set_output_delay {*}$outside -max $result_output_max $result_outputs
 set_output_delay {*}$outside -min $result_output_min $result_outputs
 set_input_delay {*}$outside -max $scan_input_max $scan_inputs

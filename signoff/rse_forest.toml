@@ -3,44 +3,44 @@ design = "designs/rse_forest.json"
 
 [files]
 synth = "build/rse_forest/results/asap7/rse_forest/base/1_2_yosys.v"
-odb = "build/rse_forest/results/asap7/rse_forest/base/6_final.odb"
-gds = "build/rse_forest/results/asap7/rse_forest/base/6_final.gds"
+odb = "build/rse_forest/results/asap7/rse_forest/base/7_eco.odb"
+gds = "build/rse_forest/results/asap7/rse_forest/base/7_eco.gds"
 
+# port budgets, as the partition's SDC and the plan give them
 # feature inputs
 [[timing.port]]
 name = ["feat_valid", "feat_load", "feat_data*"]
 modes = ["func", "shift"]
-input_ns = [-0.03, 0.3]
+input_ns = [-0.01, 0.32]
 
 # core reset
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "shift"]
-input_ns = [-0.03, 0.3]
+input_ns = [0.0, 0.18]
 
 # results
 [[timing.port]]
 name = ["feat_credit", "score_valid", "score_data*", "model_error"]
 modes = ["func", "shift"]
-output_ns = [-0.03, 0.4]
+output_ns = [-0.04, 0.16]
 
-# scan inputs
-# A percentage would scale the -30 ps minimum with the period. The functional
-# entry therefore states both bounds in ns, its maximum being 30% of 888.9 ps.
+# scan inputs, half the period
 [[timing.port]]
 name = ["scan_en", "scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0, 50]
+
+# scan outputs, half the period and a 70 ps minimum in both modes
+[[timing.port]]
+name = ["scan_out*"]
 modes = ["func"]
-input_ns = [-0.03, 0.26667]
-
-[[timing.port]]
-name = ["scan_en", "scan_in*"]
-modes = ["shift"]
-input_pct = [-0.3, 30]
+output_ns = [0.07, 0.44445]
 
 [[timing.port]]
 name = ["scan_out*"]
-modes = ["func", "shift"]
-output_pct = [0, 40]
+modes = ["shift"]
+output_ns = [0.07, 5.0]
 
 [[timing.port]]
 name = "*"

@@ -1,6 +1,6 @@
 # scan shift simulation of the gate-level netlists
 SCAN_SHIFT_DIR       ?= build/scan_shift
-FOREST_SCAN_NETLIST  ?= $(FOREST_RESULTS)/6_final.v
+FOREST_SCAN_NETLIST  ?= $(FOREST_RESULTS)/$(FOREST_FINAL).v
 CLUSTER_SCAN_NETLIST ?= $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v
 
 SCAN_LIBERTY := $(wildcard $(foreach family,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT, \

@@ -174,7 +174,14 @@ proc forest_hang_sram_clocks { srams lead } {
       }
     }
     set mean [expr { $sum / [llength $registers] }]
-    set target [expr { $mean - $lead }]
+
+    # The registers that take the read data can stand behind a gate well
+    # ahead of the lane's mean. In forest-route-6 the feature registers of
+    # lane 4 lay about 56 ps before it, so the node SRAM led them by 11 ps
+    # once routed and cycle A missed by 6.5 ps. The lead counts from the
+    # earlier of the lane's mean and theirs.
+    set capture [forest_capture_mean $name]
+    set target [expr { min($mean, $capture) - $lead }]
 
     # tap buffer, wire, pin buffer
     set clock_pin [$inst findITerm clk]
@@ -269,6 +276,22 @@ proc forest_hang_sram_clocks { srams lead } {
   global_connect
 }
 
+# mean clock arrival of the registers that an SRAM's outputs reach
+proc forest_capture_mean { name } {
+  set outputs [lmap pin [get_pins -quiet "$name/*"] {
+    expr { [get_property $pin direction] eq "output" ? $pin : [continue] } }]
+  set sum 0.0
+  set count 0
+  foreach cell [get_fanout -from $outputs -endpoints_only -flat -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if { $inst == "NULL" || ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+    set sum [expr { $sum + [forest_pin_arrival $inst CLK] }]
+    incr count
+  }
+  if { !$count } { utl::error FLW 866 "no registers take the outputs of $name" }
+  return [expr { $sum / $count }]
+}
+
 proc forest_report_sram_clocks { } {
   set block [ord::get_db_block]
   foreach { name lane mean delays } $::forest_sram_taps {
@@ -280,7 +303,8 @@ proc forest_report_sram_clocks { } {
     }
     set mean [expr { $sum / [llength $registers] }]
     set arrival [forest_pin_arrival $inst clk]
-    utl::info FLW 865 [format "%s clock %.1f ps, lane %s registers %.1f ps, lead %.1f ps (%d delay buffers)" \
-      $name $arrival $lane $mean [expr { $mean - $arrival }] $delays]
+    set capture [forest_capture_mean $name]
+    utl::info FLW 865 [format "%s clock %.1f ps, lane %s registers %.1f ps, lead %.1f ps, over its capture registers %.1f ps (%d delay buffers)" \
+      $name $arrival $lane $mean [expr { $mean - $arrival }] [expr { $capture - $arrival }] $delays]
   }
 }

@@ -165,8 +165,11 @@ $(FOREST_DIR)/final.ok: $(FOREST_RESULTS)/6_final.gds $(FOREST_STAMPS)/checks
 	touch $@
 
 # ECO on the routed partition
-# The settings stay out of config.mk, whose content stamps every stage from
-# the clock tree on.
+# Slew, capacitance, setup and hold are repaired on the routed database with
+# its extracted parasitics, and the stage's database is the partition's final
+# result. The settings stay out of config.mk, whose content stamps every
+# stage from the clock tree on.
+FOREST_FINAL := 7_eco
 FOREST_ECO_SETTINGS := \
   ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 \
@@ -212,14 +215,15 @@ FOREST_VIEW_CORNERS := WC BC TC
 $(FOREST_STAMPS)/abstract: FORCE
 	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/abstract_lef.tcl flow/common/abstract_lib.tcl
 
-$(FOREST_DIR)/abstract.ok: $(FOREST_DIR)/final.ok $(FOREST_STAMPS)/abstract $(FOREST_STAMPS)/sdc
+$(FOREST_DIR)/abstract.ok: $(FOREST_DIR)/eco.ok $(FOREST_STAMPS)/abstract $(FOREST_STAMPS)/sdc
 	mkdir -p $(FOREST_ABSTRACT)
 	$(call FOREST_RUN,flow/rse_forest/abstract_lef.tcl,abstract_lef) FOREST_ABSTRACT_DIR=$(FOREST_ABSTRACT) \
-	  ABSTRACT_STAGE=6_final
+	  ABSTRACT_STAGE=$(FOREST_FINAL)
 	$(foreach corner,$(FOREST_VIEW_CORNERS),$(call FOREST_RUN,flow/common/abstract_lib.tcl,abstract_$(corner)) \
-	  CORNERS=$(corner) ABSTRACT_DIR=$(FOREST_ABSTRACT) ABSTRACT_STAGE=6_final \
+	  CORNERS=$(corner) ABSTRACT_DIR=$(FOREST_ABSTRACT) ABSTRACT_STAGE=$(FOREST_FINAL) \
+	  ABSTRACT_TRANSITION_MARGIN=$(BLOCK_CLOCK_SLEW_MARGIN) \
 	  VIEW_SDC=$(call forest_setting,FOREST_VIEW_SDC) && ) true
-	cp $(FOREST_RESULTS)/6_final.gds $(FOREST_ABSTRACT)/rse_forest.gds
+	cp $(FOREST_RESULTS)/$(FOREST_FINAL).gds $(FOREST_ABSTRACT)/rse_forest.gds
 	ls -l $(FOREST_ABSTRACT)
 	touch $@
 
