@@ -56,49 +56,6 @@ proc cluster_neighbour_registers { name } {
   return [dict values $registers]
 }
 
-# The registers at a partition's ports, found through the buffers and
-# inverters between them in the database. The partition's ports are
-# registered at both ends, and get_fanin on its pins crashes OpenSTA.
-proc cluster_port_registers { name } {
-  set registers [dict create]
-  foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if { $net == "NULL" || [$net getSigType] != "SIGNAL" } { continue }
-    if { [$iterm isInputSignal] } {
-      set driver [cluster_driver $net]
-      while { $driver != "NULL" } {
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
-        if { [string match SDFH* $master] } {
-          dict set registers [$cell getName] $cell
-          break
-        }
-        if { ![regexp {^(BUF|INV|HB)} $master] } { break }
-        set driver [cluster_driver [[$cell findITerm A] getNet]]
-      }
-    } else {
-      set nets [list $net]
-      for { set depth 0 } { $depth < 12 && [llength $nets] } { incr depth } {
-        set next {}
-        foreach net $nets {
-          foreach load [$net getITerms] {
-            if { ![$load isInputSignal] } { continue }
-            set cell [$load getInst]
-            set master [[$cell getMaster] getName]
-            if { [string match SDFH* $master] && [[$load getMTerm] getName] == "D" } {
-              dict set registers [$cell getName] $cell
-            } elseif { [regexp {^(BUF|INV|HB)} $master] } {
-              lappend next [[$cell findITerm Y] getNet]
-            }
-          }
-        }
-        set nets $next
-      }
-    }
-  }
-  return [dict values $registers]
-}
-
 proc cluster_mean_register_arrival { registers } {
   set sum 0.0
   foreach register $registers {
@@ -107,29 +64,48 @@ proc cluster_mean_register_arrival { registers } {
   return [expr { [llength $registers] ? $sum / [llength $registers] : 0.0 }]
 }
 
-# A macro's clock pin gets a buffer of its own on the latest free tree net
+# a buffer of the tree's cell that drives the macro's clock pin alone
+proc cluster_tap_buffer { inst } {
+  set block [ord::get_db_block]
+  set name [string map {/ _} [$inst getName]]
+  set tap_net [odb::dbNet_create $block ${name}_clock_tap]
+  $tap_net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLUSTER_BRANCH_CELL)] ${name}_clock_buffer]
+  [$buffer findITerm Y] connect $tap_net
+  [$inst findITerm clk] connect $tap_net
+  return $buffer
+}
+
+# driven free tree nets above the registers whose driver lies within reach
+# (um) of the macro's clock pin
+proc cluster_tap_nets { inst registers reach } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set pin_box [[$inst findITerm clk] getBBox]
+  set nets [dict create]
+  foreach register $registers {
+    foreach net [cluster_free_nets [$register findITerm CLK]] {
+      set driver [cluster_driver $net]
+      if { $driver == "NULL" } { continue }
+      set box [[$driver getInst] getBBox]
+      if { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > $reach * $dbu } { continue }
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+# An SRAM's clock pin gets a buffer of its own on the latest free tree net
 # above the given registers that lies within reach (um) and is early enough,
 # with delay buffers after it up to the target arrival (ps, slow corner).
 # The tap's own delay is measured on the first pick, and the pick is made
 # again from that figure if the pin came out late.
-proc cluster_tap_clock { inst registers target reach { at_pin 0 } } {
+proc cluster_tap_clock { inst registers target reach } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set name [$inst getName]
-  set candidates [dict create]
-  foreach register $registers {
-    foreach net [cluster_free_nets [$register findITerm CLK]] {
-      dict set candidates [$net getName] $net
-    }
-  }
-
-  set pin_box [[$inst findITerm clk] getBBox]
   set options {}
-  dict for { net_name net } $candidates {
+  foreach net [cluster_tap_nets $inst $registers $reach] {
     set driver [cluster_driver $net]
-    if { $driver == "NULL" } { continue }
-    set box [[$driver getInst] getBBox]
-    if { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) > $reach * $dbu } { continue }
     lappend options [list [cluster_pin_arrival [$driver getInst] [[$driver getMTerm] getName]] $net]
   }
   set options [lsort -real -index 0 $options]
@@ -156,29 +132,12 @@ proc cluster_tap_clock { inst registers target reach { at_pin 0 } } {
       utl::error FLW 873 "no free clock net within $reach um of $name"
     }
     if { $buffer == "NULL" } {
-      set tap_net [odb::dbNet_create $block "[string map {/ _} $name]_clock_tap"]
-      $tap_net setSigType CLOCK
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CLUSTER_BRANCH_CELL)] \
-        "[string map {/ _} $name]_clock_buffer"]
-      [$buffer findITerm Y] connect $tap_net
-      [$inst findITerm clk] connect $tap_net
+      set buffer [cluster_tap_buffer $inst]
     } else {
       [$buffer findITerm A] disconnect
     }
-    if { $at_pin } {
-      # outside the macro's edge at its pin
-      set box [$inst getBBox]
-      set master [$buffer getMaster]
-      if { [$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2 } {
-        set x [expr { [$box xMax] + $dbu }]
-      } else {
-        set x [expr { [$box xMin] - [$master getWidth] - $dbu }]
-      }
-      $buffer setLocation $x [$pin_box yMin]
-    } else {
-      set driver_box [[[cluster_driver $best] getInst] getBBox]
-      $buffer setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
-    }
+    set driver_box [[[cluster_driver $best] getInst] getBBox]
+    $buffer setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $best
     estimate_parasitics -placement
@@ -204,36 +163,163 @@ proc cluster_hang_sram_clocks { srams lead } {
   global_connect
 }
 
-# Each partition is hung on the register tree so that its registers, at the
-# pin's arrival plus the insertion of its abstract, meet the top's registers
-# around its ports. The tree above the tap is then common to both ends of
-# every boundary path, which a branch of its own from the clock port was not:
-# that branch left 5% OCV on its whole length uncredited and scaled from SS
-# to FF unlike the register tree. The tap's buffer and delay buffers stand
-# beside the pin. With them at the tap, up to 110 um away, the wire gave the
-# pin 198 ps of slew at SS and moved the skew inside the partition.
-proc cluster_hang_forest_clocks { forests insertion } {
+# Each partition is hung on the register tree so that its reference register,
+# the one its port budgets count from, meets the mean of the top's registers
+# at its ports at SS and at FF alike. The tree above the tap is then common to
+# both ends of every boundary path, which a branch of its own from the clock
+# port was not. The top's port registers sit behind long wires, which scale
+# less from SS to FF than the partition's own tree, so a tap balanced at SS
+# alone left the FF offsets 35 ps lower (cluster-eco-3). Each tap is chosen,
+# with its number of delay buffers, for the least of the larger offset of the
+# two corners. The tap's buffer and delay buffers stand beside the pin.
+proc cluster_hang_forest_clocks { forests latencies } {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach $::env(CLUSTER_FOREST_TAP_REACH)
+  set corners [dict keys $latencies]
   set ::cluster_forest_taps {}
   foreach name $forests {
     set inst [$block findInst $name]
-    set registers [cluster_port_registers $name]
-    set mean [cluster_mean_register_arrival $registers]
-    set arrival [cluster_tap_clock $inst $registers [expr { $mean - $insertion }] \
-      $::env(CLUSTER_FOREST_TAP_REACH) 1]
-    lappend ::cluster_forest_taps $name $registers $insertion
+    set registers [block_port_registers $name]
+    if { ![llength $registers] } { utl::error FLW 873 "no port registers found for $name" }
+    set targets [dict create]
+    foreach corner $corners {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr { $sum + [dict get [block_corner_arrivals [$register getName]/CLK] $corner] }]
+      }
+      dict set targets $corner [expr { $sum / [llength $registers] - [dict get $latencies $corner] }]
+    }
+
+    # free tree nets within reach, with their arrival in each corner
+    set pin_box [[$inst findITerm clk] getBBox]
+    set options {}
+    foreach net [cluster_tap_nets $inst $registers $reach] {
+      set driver [cluster_driver $net]
+      lappend options [list $net [block_corner_arrivals [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    }
+    if { ![llength $options] } { utl::error FLW 873 "no free clock net within $reach um of $name" }
+
+    # first guesses of the tap's delay and a delay buffer's, then measured
+    set tap [dict create]
+    set step [dict create]
+    foreach corner $corners {
+      dict set tap $corner 25.0
+      dict set step $corner $::cluster_trim_step
+    }
+    set buffer "NULL"
+    set chosen "NULL"
+    for { set pick 0 } { $pick < 3 } { incr pick } {
+      lassign [cluster_best_tap $options $tap $step $targets] net count cost
+      if { $net eq $chosen } { break }
+      set chosen $net
+      if { $buffer == "NULL" } {
+        set buffer [cluster_tap_buffer $inst]
+        set box [$inst getBBox]
+        set master [$buffer getMaster]
+        if { [$pin_box xMin] > ([$box xMin] + [$box xMax]) / 2 } {
+          set x [expr { [$box xMax] + $dbu }]
+        } else {
+          set x [expr { [$box xMin] - [$master getWidth] - $dbu }]
+        }
+        $buffer setLocation $x [$pin_box yMin]
+        $buffer setPlacementStatus PLACED
+      } else {
+        [$buffer findITerm A] disconnect
+      }
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set source [lindex [lsearch -inline -index 0 $options $net] 1]
+      set arrivals [block_corner_arrivals $name/clk]
+      foreach corner $corners {
+        dict set tap $corner [expr { [dict get $arrivals $corner] - [dict get $source $corner] }]
+      }
+    }
+
+    # delay buffers, and one step either way where the measured step serves better
+    set chain {}
+    set before [block_corner_arrivals $name/clk]
+    for { set index 0 } { $index < $count } { incr index } {
+      set last [expr { [llength $chain] ? [lindex $chain end] : $buffer }]
+      set box [$last getBBox]
+      lappend chain [cluster_insert_delay [[$last findITerm Y] getNet] [$box xMax] [$box yMin]]
+    }
+    estimate_parasitics -placement
+    set arrivals [block_corner_arrivals $name/clk]
+    if { $count > 0 } {
+      foreach corner $corners {
+        dict set step $corner [expr { ([dict get $arrivals $corner] - [dict get $before $corner]) / $count }]
+      }
+    }
+    set cost [cluster_offset_cost $arrivals $targets]
+    set more [cluster_offset_cost [dict map { corner time } $arrivals { expr { $time + [dict get $step $corner] } }] $targets]
+    set fewer [cluster_offset_cost [dict map { corner time } $arrivals { expr { $time - [dict get $step $corner] } }] $targets]
+    if { $more < $cost && $more <= $fewer } {
+      set last [expr { [llength $chain] ? [lindex $chain end] : $buffer }]
+      set box [$last getBBox]
+      lappend chain [cluster_insert_delay [[$last findITerm Y] getNet] [$box xMax] [$box yMin]]
+    } elseif { $fewer < $cost && [llength $chain] } {
+      cluster_remove_delay [lindex $chain end]
+      set chain [lrange $chain 0 end-1]
+    }
+    estimate_parasitics -placement
+    lappend ::cluster_forest_taps $name $registers $latencies $targets
   }
   global_connect
 }
 
+# the tap net and number of delay buffers whose predicted offsets have the
+# least largest magnitude
+proc cluster_best_tap { options tap step targets } {
+  set best ""
+  foreach option $options {
+    lassign $option net source
+    for { set count 0 } { $count <= 12 } { incr count } {
+      set predicted [dict map { corner time } $source {
+        expr { $time + [dict get $tap $corner] + $count * [dict get $step $corner] } }]
+      set cost [cluster_offset_cost $predicted $targets]
+      if { $best eq "" || $cost < [lindex $best 2] } { set best [list $net $count $cost] }
+    }
+  }
+  return $best
+}
+
+proc cluster_offset_cost { arrivals targets } {
+  tcl::mathfunc::max {*}[lmap corner [dict keys $targets] {
+    expr { abs([dict get $arrivals $corner] - [dict get $targets $corner]) } }]
+}
+
+# the last delay buffer of a chain taken out, its loads back on its input
+proc cluster_remove_delay { buffer } {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  set previous [cluster_driver $input]
+  if { $previous != "NULL" && [string match clock_delay_* [[$previous getInst] getName]] } {
+    [$previous getInst] swapMaster [[ord::get_db] findMaster $::env(CLUSTER_BRANCH_CELL)]
+  }
+}
+
 proc cluster_report_forest_clocks { } {
-  set block [ord::get_db_block]
-  foreach { name registers insertion } $::cluster_forest_taps {
-    set arrival [cluster_pin_arrival [$block findInst $name] clk]
-    set mean [cluster_mean_register_arrival $registers]
-    utl::info FLW 876 [format "%s clock %.1f ps, with insertion %.1f ps, its %d registers %.1f ps, difference %.1f ps" \
-      $name $arrival [expr { $arrival + $insertion }] [llength $registers] $mean \
-      [expr { $arrival + $insertion - $mean }]]
+  foreach { name registers latencies targets } $::cluster_forest_taps {
+    set arrivals [block_corner_arrivals $name/clk]
+    foreach corner [dict keys $targets] {
+      set sum 0.0
+      foreach register $registers {
+        set sum [expr { $sum + [dict get [block_corner_arrivals [$register getName]/CLK] $corner] }]
+      }
+      set mean [expr { $sum / [llength $registers] }]
+      set reference [expr { [dict get $arrivals $corner] + [dict get $latencies $corner] }]
+      utl::info FLW 876 [format "%s %s: clock pin %.1f ps, reference register %.1f ps, its %d port registers %.1f ps, offset %+.1f ps" \
+        $name $corner [dict get $arrivals $corner] $reference [llength $registers] $mean [expr { $reference - $mean }]]
+    }
   }
 }
 
@@ -388,11 +474,16 @@ proc cluster_trim_leaves { } {
 # Leaves of port registers keep their arrival, because the port budgets count
 # from the mean arrival and sign-off holds each port register within 5% of
 # the period of it. Delays on them put one 46.8 ps from the mean against
-# 44.4 ps (cluster-route-2).
+# 44.4 ps (cluster-route-2). The registers at the partitions' ports keep
+# theirs too, since the partition budgets leave each of them only a few tens
+# of ps around the partition's reference.
 proc cluster_useful_skew { margin } {
   set block [ord::get_db_block]
   set step $::cluster_trim_step
   set port_registers [cluster_functional_port_registers]
+  foreach { name registers latencies targets } $::cluster_forest_taps {
+    foreach register $registers { dict set port_registers [$register getName] 1 }
+  }
   set leaves [dict create]
   foreach inst [$block getInsts] {
     if { ![string match SDFH* [[$inst getMaster] getName]] || [cluster_clock_port $inst] != "clk" } {

@@ -81,7 +81,8 @@ export MAX_ROUTING_LAYER   = M7
 
 # place
 export PLACE_DENSITY         = 0.70
-export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/scan_chains.tcl
+export POST_GLOBAL_PLACE_TCL = $(CLUSTER_FLOW)/global_place_finish.tcl
+export CLUSTER_PARTITION_DRIVE = 4
 export CLUSTER_SYNC_PATTERN  = *meta*
 export CLUSTER_PORT_BUFFER   = BUFx2_ASAP7_75t_R
 export SKIP_REPORT_METRICS   = 1

@@ -7,15 +7,13 @@ estimate_parasitics -placement
 cluster_trim_leaves
 
 # partition clock taps
-# The slow view's latest register, with the late derate that the SDC gives
-# every cell, stands for the partition's insertion.
-set view [open $::env(FOREST_LIB_SLOW)]
-if { ![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-        [read $view] -> insertion] } {
-  utl::error FLW 878 "no max_clock_tree_path in $::env(FOREST_LIB_SLOW)"
+# Each view has the latency of the partition's reference register beside it.
+source $::env(COMMON_FLOW)/block_ports.tcl
+set latencies [dict create]
+foreach { corner view } [list WC $::env(FOREST_LIB_SLOW) BC $::env(FOREST_LIB_FAST)] {
+  dict set latencies $corner [block_reference_latency [file rootname $view].reference]
 }
-close $view
-cluster_hang_forest_clocks $::cluster_forest_clocks [expr { 1.05 * $insertion }]
+cluster_hang_forest_clocks $::cluster_forest_clocks $latencies
 
 # SRAM clock taps
 cluster_hang_sram_clocks $::cluster_sram_clocks $::env(CLUSTER_SRAM_LEAD)

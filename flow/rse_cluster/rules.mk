@@ -76,7 +76,8 @@ $(CLUSTER_STAMPS)/floorplan: $(CLUSTER_PLACE_CONFIG) FORCE
 	  --text "$(CLUSTER_SETTINGS)"
 
 $(CLUSTER_STAMPS)/place: $(CLUSTER_PLACE_CONFIG) FORCE
-	@$(STAMP) $@ $(CLUSTER_PLACE_CONFIG) flow/rse_cluster/scan_chains.tcl
+	@$(STAMP) $@ $(CLUSTER_PLACE_CONFIG) $(addprefix flow/rse_cluster/,global_place_finish.tcl scan_chains.tcl \
+	  partition_inputs.tcl)
 
 $(CLUSTER_VIEWS):
 	@echo "missing partition view $@: set FOREST_VIEWS to the folder of the rse_forest abstract" >&2
@@ -126,11 +127,13 @@ $(CLUSTER_OUT)/place_timing.rpt: $(CLUSTER_RESULTS)/3_place.odb flow/rse_cluster
 	$(call CLUSTER_RUN,flow/rse_cluster/report.tcl,place_repaired_report) \
 	  REPORT_ODB=3_place.odb REPORT_FILE=$@
 
-# clock tree, with the partitions balanced by their abstract's insertion
-# delay and the SRAMs hung on the register tree
+# clock tree, with the partitions balanced on their reference register at
+# SS and FF and the SRAMs hung on the register tree
+FOREST_REFERENCES := $(FOREST_VIEWS)/rse_forest_WC.reference $(FOREST_VIEWS)/rse_forest_BC.reference
+
 $(CLUSTER_STAMPS)/cts: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) $(addprefix flow/rse_cluster/,cts_prepare.tcl cts_finish.tcl clock_tree.tcl) \
-	  flow/common/stage_report.tcl
+	  flow/common/stage_report.tcl flow/common/block_ports.tcl $(addprefix --data ,$(FOREST_REFERENCES))
 
 $(CLUSTER_RESULTS)/4_cts.odb: $(CLUSTER_RESULTS)/3_place.odb $(CLUSTER_STAMPS)/cts $(CLUSTER_STAMPS)/sdc
 	$(call timed,cts,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-4_1_cts do-4_cts
@@ -194,16 +197,10 @@ $(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
 # Slew, capacitance, setup and hold are repaired on the routed database with
 # its extracted parasitics, and only the nets that changed, with their
 # neighbours, are routed again. The clock edits come first: far registers of
-# slow leaves get a buffer of their own, late port-register leaves lose trim
-# buffers (eco_clock.tcl), and, once those nets are estimated, the
-# partitions' clock pins get delay cells where their port registers lie
-# outside the clock report's window at SS or FF (eco_block_clock.tcl).
-# ECO_BLOCK_OFFSETS are the partitions' offsets at SS (WC) and FF (BC) in
-# the project's clock report (make clock-report-cluster) on the routed result
-# of this stage without that edit (cluster-eco-2, second run), and
-# ECO_BLOCK_LIMIT is 2 ps inside that report's window (BLOCK_CLOCK_WINDOW,
-# 30 ps). The stage's database is the top's final result. The settings stay out of
-# config.mk, whose content stamps every stage from the clock tree on.
+# slow leaves get a buffer of their own and late port-register leaves lose
+# trim buffers (eco_clock.tcl). The stage's database is the top's final
+# result. The settings stay out of config.mk, whose content stamps every
+# stage from the clock tree on.
 CLUSTER_FINAL := 7_eco
 CLUSTER_ECO_SETTINGS := \
   ECO_SLEW_MARGIN=10 \
@@ -213,18 +210,13 @@ CLUSTER_ECO_SETTINGS := \
   ECO_BUFFERED_PORTS="scan_out*" \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_EDIT_TCL=flow/rse_cluster/eco_clock.tcl \
-  ECO_LATE_EDIT_TCL=flow/rse_cluster/eco_block_clock.tcl \
   ECO_CLOCK_SLEW=60 \
   ECO_CLOCK_NEAR=15 \
   ECO_PORT_LATE=40 \
-  ECO_BLOCK_OFFSETS="u_forest0 {WC -12.3 BC -47.0} u_forest1 {WC -8.4 BC -43.3} u_forest2 {WC 15.6 BC -12.2} u_forest3 {WC 15.5 BC -12.3}" \
-  ECO_BLOCK_LIMIT=28 \
-  ECO_BLOCK_CELLS="BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L" \
   ECO_ROUTE_ITERATIONS=10
 
 $(CLUSTER_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl \
-	  flow/rse_cluster/eco_block_clock.tcl \
 	  --text '$(CLUSTER_ECO_SETTINGS)'
 
 $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
@@ -298,15 +290,27 @@ cluster-ports-early: $(CLUSTER_PORTS_RESULTS)/1_2_yosys.v
 	signoff run signoff/rse_cluster.toml --early $< -D forest=$(CLUSTER_DIR)/ports/none \
 	  --out build/signoff-ci/rse_cluster.early
 
-# the external delays that the top gives each partition port group, at each
-# instance, with extracted parasitics once the top is routed
-CLUSTER_BUDGET_STAGE ?= 6_final
-.PHONY: cluster-budgets
-cluster-budgets: $(CLUSTER_RESULTS)/$(CLUSTER_BUDGET_STAGE).odb flow/rse_cluster/budgets.tcl
-	$(call CLUSTER_RUN,flow/rse_cluster/budgets.tcl,budgets) BUDGET_ODB=$(CLUSTER_BUDGET_STAGE).odb \
-	  BUDGET_SPEF=$(if $(filter 6_final,$(CLUSTER_BUDGET_STAGE)),$(CLUSTER_RESULTS)/6_final.spef) \
-	  BUDGET_REPORT=$(CLUSTER_OUT)/budgets_$(CLUSTER_BUDGET_STAGE).rpt
-	cat $(CLUSTER_OUT)/budgets_$(CLUSTER_BUDGET_STAGE).rpt
+# partition port budgets against flat timing of both levels, at each instance
+# The partition's sign-off drives each input with a BUFx4_ASAP7_75t_R, whose
+# edge at its clock port is 58.3 ps at SS and 28.0 ps at FF. Each input pin
+# in the top may be 10% slower, as its clock pin may.
+PARTITION_INPUT_TRANSITION := 64.1 30.8
+PARTITION_BUDGETS = $(PYTHON) scripts/partition_budgets.py --transition $(PARTITION_INPUT_TRANSITION)
+
+.PHONY: cluster-budgets cluster-budgets-cases
+cluster-budgets:
+	@test -f $(FLAT_DIR)/budgets.csv || { echo "cluster-budgets: no $(FLAT_DIR)/budgets.csv: run make flat-timing first"; false; }
+	$(PARTITION_BUDGETS) --figures $(FLAT_DIR)/budgets.csv | tee $(FLAT_DIR)/budgets.rpt
+
+# The cases are copies of the budgets.csv of release 1.0's flat timing, one
+# with a figure raised over its budget and a transition over its limit, the
+# other with a row removed. Each must be refused.
+cluster-budgets-cases:
+	! $(PARTITION_BUDGETS) --figures tests/cases/budgets_over.csv > build/budgets_over.rpt
+	grep "FAIL: func u_forest1 features latest 331.0 ps above 320.0 ps" build/budgets_over.rpt
+	grep "FAIL: u_forest2/rst_n transition 70.0 ps above 64.1 ps at SS" build/budgets_over.rpt
+	! $(PARTITION_BUDGETS) --figures tests/cases/budgets_missing.csv > build/budgets_missing.rpt
+	grep "FAIL: .* has no figure for shift ff u_forest3 scan_out" build/budgets_missing.rpt
 
 # abstract for the chip: LEF, and Liberty in one session a corner
 CLUSTER_ABSTRACT := $(CLUSTER_OUT)/abstract
@@ -321,6 +325,7 @@ $(CLUSTER_OUT)/abstract.ok: $(CLUSTER_OUT)/eco.ok $(CLUSTER_STAMPS)/abstract $(C
 	  ABSTRACT_STAGE=$(CLUSTER_FINAL)
 	$(foreach corner,WC BC TC,$(call CLUSTER_RUN,flow/common/abstract_lib.tcl,abstract_$(corner)) \
 	  CORNERS=$(corner) ABSTRACT_DIR=$(CLUSTER_ABSTRACT) ABSTRACT_STAGE=$(CLUSTER_FINAL) \
+	  ABSTRACT_TRANSITION_MARGIN=$(BLOCK_CLOCK_SLEW_MARGIN) \
 	  VIEW_SDC=$(call cluster_setting,CLUSTER_VIEW_SDC) && ) true
 	ls -l $(CLUSTER_ABSTRACT)
 	touch $@

@@ -1,0 +1,2 @@
+source $::env(CLUSTER_FLOW)/scan_chains.tcl
+source $::env(CLUSTER_FLOW)/partition_inputs.tcl
