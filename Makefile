@@ -24,7 +24,7 @@ test-model:
 test-cases:
 	rm -rf build/test/cases
 	$(PYTHON) model/gen_cases.py --out build/test/cases
-	diff -r -q --exclude=README.md --exclude='*.tcl' --exclude='*.sdc' --exclude=xcheck* \
+	diff -r -q --exclude=README.md --exclude='*.tcl' --exclude='*.sdc' --exclude='budgets_*.csv' --exclude=xcheck* \
 	  build/test/cases tests/cases
 
 test-xcheck:
@@ -56,17 +56,15 @@ HANDOFF := build/handoff
 handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rse_forest $(HANDOFF)/rse_cluster
-	cp $(FOREST_RESULTS)/6_final.gds $(HANDOFF)/rse_forest/rse_forest.gds
-	cp $(FOREST_RESULTS)/6_final.v $(HANDOFF)/rse_forest/rse_forest.v
-	cp $(FOREST_RESULTS)/6_final.spef $(HANDOFF)/rse_forest/rse_forest.spef
+	cp $(FOREST_RESULTS)/$(FOREST_FINAL).gds $(HANDOFF)/rse_forest/rse_forest.gds
+	cp $(FOREST_RESULTS)/$(FOREST_FINAL).v $(HANDOFF)/rse_forest/rse_forest.v
+	cp $(FOREST_RESULTS)/$(FOREST_FINAL).spef $(HANDOFF)/rse_forest/rse_forest.spef
 	cp $(FOREST_ABSTRACT)/rse_forest.lef $(FOREST_ABSTRACT)/rse_forest_*.lib $(HANDOFF)/rse_forest/
-	cp constraints/rse_forest.common.sdc constraints/rse_forest.func.sdc constraints/rse_forest.shift.sdc \
-	  $(HANDOFF)/rse_forest/
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).gds $(HANDOFF)/rse_cluster/rse_cluster.gds
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v $(HANDOFF)/rse_cluster/rse_cluster.v
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef $(HANDOFF)/rse_cluster/rse_cluster.spef
 	cp $(CLUSTER_ABSTRACT)/rse_cluster.lef $(CLUSTER_ABSTRACT)/rse_cluster_*.lib $(HANDOFF)/rse_cluster/
-	cp constraints/rse_cluster.func.sdc constraints/rse_cluster.shift.sdc $(HANDOFF)/rse_cluster/
+	$(MAKE) --no-print-directory handoff-sdc
 	@test -f $(FLAT_DIR)/flat_timing.csv || { echo "handoff: no flat timing in $(FLAT_DIR): run make flat-timing first"; false; }
 	mkdir -p $(HANDOFF)/flat_timing
 	cp $(FLAT_DIR)/flat_timing.csv $(HANDOFF)/flat_timing/
@@ -76,6 +74,60 @@ handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
 	done
 	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
 	ls -lR $(HANDOFF)
+
+# hand-off constraints
+# at_mean_arrival picks the reference register from the corners loaded, and a
+# session with SS and FF mixes their clock latencies, so each mode is written
+# in a session of SS alone, the register that sign-off times against at SS.
+HANDOFF_MODES    := func shift
+HANDOFF_SDC_LOGS ?= build/handoff_sdc
+
+# $(1) make command of the level's flow, $(2) level, $(3) mode, $(4) database
+# and SPEF without extension
+handoff_sdc_write = $(1) NUM_CORES=1 run RUN_SCRIPT=flow/common/handoff_sdc.tcl \
+  LOG_DIR=$(abspath $(HANDOFF_SDC_LOGS)) RUN_LOG_NAME_STEM=$(2).$(3) CORNERS=WC \
+  HANDOFF_ODB=$(4).odb HANDOFF_SPEF=$(4).spef HANDOFF_SDC=constraints/$(2).$(3).sdc \
+  HANDOFF_SDC_OUT=$(HANDOFF)/$(2)/$(2).$(3).sdc > /dev/null \
+  || { grep -h "FAIL\|Error\|ERROR" $(HANDOFF_SDC_LOGS)/$(2).$(3).log; false; }
+
+# $(1) make command of the level's flow, $(2) level, $(3) netlist and SPEF
+# without extension, $(4) SDC, $(5) name of the writing session's log, and
+# of this one's with .check
+handoff_sdc_check = HANDOFF_LIBERTY="$$($(1) print-WC_LIB_FILES | sed -n 's/^WC_LIB_FILES: //p')" \
+  HANDOFF_SLACK="$$(sed -n 's/^handoff sdc: worst setup slack //p' $(HANDOFF_SDC_LOGS)/$(5).log 2> /dev/null)" \
+  HANDOFF_DESIGN=$(2) HANDOFF_NETLIST=$(3).v HANDOFF_SPEF=$(3).spef HANDOFF_SDC=$(4) \
+  sta -threads 1 -no_init -no_splash -exit flow/common/handoff_sdc.tcl > $(HANDOFF_SDC_LOGS)/$(5).check.log 2>&1 \
+  || { grep -h "FAIL\|Error" $(HANDOFF_SDC_LOGS)/$(5).check.log; false; }
+
+forest_sdc_check = $(call handoff_sdc_check,$(FOREST_ORFS),rse_forest,$(FOREST_RESULTS)/$(FOREST_FINAL),$(1),$(2))
+cluster_sdc_check = $(call handoff_sdc_check,$(CLUSTER_ORFS),rse_cluster,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL),$(1),$(2))
+
+.PHONY: handoff-sdc handoff-sdc-check handoff-sdc-cases
+handoff-sdc:
+	mkdir -p $(HANDOFF_SDC_LOGS) $(HANDOFF)/rse_forest $(HANDOFF)/rse_cluster
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_sdc_write,$(FOREST_ORFS),rse_forest,$(mode),$(FOREST_RESULTS)/$(FOREST_FINAL)) && ) true
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call handoff_sdc_write,$(CLUSTER_ORFS),rse_cluster,$(mode),$(CLUSTER_RESULTS)/$(CLUSTER_FINAL)) && ) true
+	$(MAKE) --no-print-directory handoff-sdc-check
+
+# each written SDC alone in sta, with the netlist, Liberty and SPEF of its level
+handoff-sdc-check:
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call forest_sdc_check,$(HANDOFF)/rse_forest/rse_forest.$(mode).sdc,rse_forest.$(mode)) && ) true
+	$(foreach mode,$(HANDOFF_MODES),\
+	  $(call cluster_sdc_check,$(HANDOFF)/rse_cluster/rse_cluster.$(mode).sdc,rse_cluster.$(mode)) && ) true
+	grep -h "^handoff sdc: " $(foreach level,rse_forest rse_cluster,\
+	  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_LOGS)/$(level).$(mode).check.log))
+
+# a written SDC with a stray source line, which the read-back must refuse
+# before sta reads it
+handoff-sdc-cases:
+	mkdir -p $(HANDOFF_SDC_LOGS)
+	! { $(call forest_sdc_check,tests/cases/handoff_sdc_bad.sdc,bad); }
+	grep -q "FAIL: tests/cases/handoff_sdc_bad.sdc line .*: source /opt/signoff/sdc.tcl" \
+	  $(HANDOFF_SDC_LOGS)/bad.check.log
+	@echo "handoff-sdc-cases: the stray source line was refused"
 
 # full build and sign-off of both levels from a clean checkout
 # The top is built by a second make once the partition's abstract exists,

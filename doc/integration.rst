@@ -324,7 +324,7 @@ Liberty    timing model at SS, FF and TT                             ``rse_clust
                                                                      ``rse_cluster_TC.lib``
 netlist    gate-level Verilog of the top                             ``rse_cluster.v``
 SPEF       parasitics of the top                                     ``rse_cluster.spef``
-SDC        clocks, modes and port budgets                            ``rse_cluster.func.sdc``,
+SDC        clocks, modes and port budgets, as the timer wrote them   ``rse_cluster.func.sdc``,
                                                                      ``rse_cluster.shift.sdc``
 =========  ========================================================  ==================================
 
@@ -335,6 +335,34 @@ from the build's final databases; none is committed. The folder
 into and out of each instance), and the rule stops when flat timing has not
 run. The cluster's Liberty views are written one corner a session from the
 functional constraints without a driving cell on the clock ports.
+
+The SDC views of both levels are written by the timer (``write_sdc``) from
+the level's final database with its extracted parasitics, one session for
+each mode at SS. They hold no procedures, ``source`` or variables, and the
+only ``$`` in them belongs to register names in braces. Each input and
+output delay counts from the clock arrival at one register clock pin, the
+delay's ``-reference_pin``, which stands for the mean clock arrival of that
+level's registers. The chip's timer must propagate the clock through the
+delivered netlist and SPEF for these references to hold. ``make handoff``
+reads each file back alone in ``sta`` with the level's netlist, Liberty and
+SPEF, and stops unless the worst setup slack at SS, overall, from the inputs
+and to the outputs, is within 0.1 ps of the project's own constraints.
+
+===============  =====  ========  ===============================================  =========
+Level            Mode   Clock     Reference pin                                    Off at FF
+===============  =====  ========  ===============================================  =========
+``rse_forest``   func   ``clk``   ``g_lane[5].u_lane/busy$_SDFF_PN0_/CLK``         +4.4 ps
+``rse_forest``   shift  ``clk``   ``g_lane[5].u_lane/busy$_SDFF_PN0_/CLK``         +4.4 ps
+``rse_cluster``  func   ``clk``   ``u_admission/g_order[70].slot[2]$_DFF_P_/CLK``  -8.2 ps
+``rse_cluster``  func   ``pclk``  ``u_apb_regs/counter_copy[118]$_DFF_P_/CLK``     +0.7 ps
+``rse_cluster``  shift  ``clk``   ``u_counters/counters[130]$_SDFFE_PN0P_/CLK``    +1.3 ps
+``rse_cluster``  shift  ``pclk``  ``u_apb_regs/prdata[15]$_SDFF_PP0_/CLK``         +0.5 ps
+===============  =====  ========  ===============================================  =========
+
+Each reference is the register nearest the mean at SS, where it lies within
+0.2 ps of it (release-1.0). The register nearest the mean differs at FF, so
+there each reference lies off that corner's mean by the last column (minus is
+earlier), and the port paths' checks at FF move by as much.
 
 What is signed off
 ------------------
