@@ -59,11 +59,13 @@ handoff: $(FOREST_DIR)/abstract.ok $(CLUSTER_OUT)/abstract.ok
 	cp $(FOREST_RESULTS)/$(FOREST_FINAL).gds $(HANDOFF)/rse_forest/rse_forest.gds
 	cp $(FOREST_RESULTS)/$(FOREST_FINAL).v $(HANDOFF)/rse_forest/rse_forest.v
 	cp $(FOREST_RESULTS)/$(FOREST_FINAL).spef $(HANDOFF)/rse_forest/rse_forest.spef
-	cp $(FOREST_ABSTRACT)/rse_forest.lef $(FOREST_ABSTRACT)/rse_forest_*.lib $(HANDOFF)/rse_forest/
+	cp $(FOREST_ABSTRACT)/rse_forest.lef $(FOREST_ABSTRACT)/rse_forest_*.lib $(FOREST_ABSTRACT)/rse_forest_*.reference \
+	  $(HANDOFF)/rse_forest/
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).gds $(HANDOFF)/rse_cluster/rse_cluster.gds
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v $(HANDOFF)/rse_cluster/rse_cluster.v
 	cp $(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef $(HANDOFF)/rse_cluster/rse_cluster.spef
-	cp $(CLUSTER_ABSTRACT)/rse_cluster.lef $(CLUSTER_ABSTRACT)/rse_cluster_*.lib $(HANDOFF)/rse_cluster/
+	cp $(CLUSTER_ABSTRACT)/rse_cluster.lef $(CLUSTER_ABSTRACT)/rse_cluster_*.lib $(CLUSTER_ABSTRACT)/rse_cluster_*.reference \
+	  $(HANDOFF)/rse_cluster/
 	$(MAKE) --no-print-directory handoff-sdc
 	@test -f $(FLAT_DIR)/flat_timing.csv || { echo "handoff: no flat timing in $(FLAT_DIR): run make flat-timing first"; false; }
 	mkdir -p $(HANDOFF)/flat_timing

@@ -329,3 +329,163 @@ are its findings.
      - bench, coverage and mutants on the RTL (pass); cluster-route-6:
        +10.0 ps after the clock tree, +7.6 ps at global route, +1.3 ps at
        sign-off (SS)
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read as the chip team will read its hand-off, against the
+requirements and the plan. G1 to G4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The plan's own table showed the routed top outside the partition
+       budgets: ``feat_*`` into ``u_forest0`` and ``u_forest1`` at 307.3 and
+       376.3 ps against 300 ps, and the scan ports of every instance over
+       theirs. The maxima had never been revised from a routed, extracted
+       build.
+     - medium
+     - Budgets revised from flat timing of release 1.0 with extracted
+       parasitics at both levels, measured from the partition's reference
+       register: worst of four instances plus the 30 ps clock window. The
+       feature, reset and result groups were inside their first budgets once
+       measured from that reference (286.9 ps at most); the scan groups were
+       not, and take half the period. Every input driver of a partition is
+       raised to x4.
+     - budgets-1.1 (runs/): the revision and its figures; forest-route-7:
+       the partition signed off against them; cluster-route-7: the top
+       measured against them
+   * - G2
+     - The budget report counted from the clock pin plus the abstract's
+       ``max_clock_tree_path`` (278.1 ps), the clock report from the
+       partition's port-register mean with its driving cell's delay (303.5
+       ps) against the registers at the chip's ports, and the partition's
+       SDC from the register nearest the mean of its registers (about 272 ps
+       after the pin). The same budget meant three things.
+     - medium
+     - One reference: the SDC's register, whose latency from the pin the
+       abstract step writes beside each view. The clock tree, the clock
+       report and flat timing all count from it, and the clock report
+       compares it with the registers at that instance's ports.
+     - budgets-1.1: u_forest1's feature inputs at 286.9 ps from the
+       reference against 376.3 ps as reported before
+   * - G3
+     - The ECO stage moved the north partitions' clock pins by offsets
+       measured on an earlier result of the same stage, so the build
+       reproduced only while nothing upstream changed.
+     - medium
+     - The clock-tree stage chooses each partition's tap and delay buffers
+       for the least of the larger offset at SS and FF, from its own
+       arrivals. The ECO stage has no clock-pin edit.
+     - cluster-cts-3 (release 1.0's placement): offsets -18.4 to +7.7 ps;
+       cluster-route-7: the rebuilt top at its clock-tree stage and routed
+   * - G4
+     - ``make handoff`` copied SDCs that source the sign-off command's
+       helpers and compute their delays from clock arrivals when read, which
+       the chip's timer cannot read as they stand.
+     - low
+     - The hand-off SDCs are written by the timer from each level's final
+       database and read back alone in ``sta``.
+     - ``make handoff-sdc`` on release 1.0's databases: the same worst setup
+       slack as the project's constraints in all four files (difference
+       0.0 ps); ``make handoff-sdc-cases``
+
+Review of the revised clocking plan and budgets
+-----------------------------------------------
+
+The revised clocking plan and budgets were reviewed by a reviewer who had no
+part in them and was given only the requirements and the plan. C1 to C9 are
+the findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The 30 ps window holds the mean of the top's registers at an
+       instance, not each of them. At ``u_forest1`` the worst feature input
+       holds a stage register 32.6 ps after the reference, and a register at
+       +74.4 ps would pass every limit and break 320 ps.
+     - medium
+     - The plan gives, for each group, the offset that the budgets leave each
+       register once its own offset is taken out of the figures (feature
+       stage +65.7/-50.9 ps, reset copies +28.4/-41.1 ps, capture
+       +41.1/-49.8 ps). The registers at the partitions' ports stay out of
+       useful skew, the clock report gives their span, and the budgets are
+       held by ``make cluster-budgets`` on flat timing, which reads each
+       register's own arrival.
+     - budgets-1.1; cluster-route-7
+   * - C2
+     - The window is checked only at the clock-tree stage, with placement
+       parasitics, and nothing moves a partition's clock after it.
+     - medium
+     - The own clock report checks it on the routed, extracted top at SS and
+       FF, and a miss there fails the run. No later step in the same build
+       moves the clock; a finer delay step is left open.
+     - cluster-route-7 (own clock report on the routed top)
+   * - C3
+     - The scan ports have no register in the top, so their figures move
+       with the top's insertion delay, and flat timing measured only
+       ``func``.
+     - medium
+     - Flat timing measures every group in ``shift`` too. ``scan_en`` is held
+       by case analysis in ``func`` and has 4.6 ns in ``shift``. The top's
+       insertion delay is not bounded and stays an open item.
+     - budgets-1.1 (both modes)
+   * - C4
+     - The budgets can all be met while the first cell inside the partition
+       runs slower than its sign-off allowed: 127 ps of transition at
+       ``u_forest1``'s pins made it 68 ps for about 33.
+     - medium
+     - Each input pin of the partition's view carries the BUFx4 edge plus 10%
+       as its maximum transition, which the top repairs and signs off, and
+       ``make cluster-budgets`` holds the transition at every input. The
+       output load against 8 fF is not checked and stays open.
+     - budgets-1.1: release 1.0 fails it at every instance (up to 286 ps on
+       feature inputs, 512 ps on scan inputs); cluster-route-7
+   * - C5
+     - Two revisions, the first from placement parasitics; the new budgets
+       come from a build that release 1.1 changes; no after case named.
+     - medium
+     - The plan names the revision from extracted flat timing as the one the
+       requirements ask for and the earlier minima as part of the first
+       budgets. Release 1.0 is the before case and the rebuilt top the after
+       case.
+     - budgets-1.1; cluster-route-7
+   * - C6
+     - The plan said the FF offset lies below the SS offset at every
+       instance, while the trial showed it above in the south row.
+     - low
+     - Explanation corrected, with the step that a delay buffer gives.
+     - plan, Clock at the partition pin
+   * - C7
+     - An SRAM lead of 25 ps with a 35 ps SDFHx1 launch at FF gives 60 ps
+       against the SRAM's 55 ps hold and 8 ps uncertainty.
+     - low
+     - The lead window starts at 30 ps.
+     - own clock report of the partition
+   * - C8
+     - The Risks row named the abstract's latency (278.1 ps), not the
+       reference's (271.7 ps).
+     - low
+     - Row reworded.
+     - plan, Risks
+   * - C9
+     - The output figure seemed to count the setup uncertainty twice.
+     - not a fault
+     - No change. The top's required time and the partition's check against
+       its output delay each hold the uncertainty once, so it cancels; the
+       plan says so.
+     - plan, Derivation from the top floorplan

@@ -326,6 +326,9 @@ netlist    gate-level Verilog of the top                             ``rse_clust
 SPEF       parasitics of the top                                     ``rse_cluster.spef``
 SDC        clocks, modes and port budgets, as the timer wrote them   ``rse_cluster.func.sdc``,
                                                                      ``rse_cluster.shift.sdc``
+reference  latency of the register that the budgets count from,      ``rse_cluster_WC.reference``,
+           from the clock pin, at SS, FF and TT                      ``rse_cluster_BC.reference``,
+                                                                     ``rse_cluster_TC.reference``
 =========  ========================================================  ==================================
 
 The views of the top come from its ECO stage. ``make handoff`` writes them
@@ -334,7 +337,10 @@ from the build's final databases; none is committed. The folder
 (``flat_timing.csv`` and, for each mode and corner, the worst paths inside,
 into and out of each instance), and the rule stops when flat timing has not
 run. The cluster's Liberty views are written one corner a session from the
-functional constraints without a driving cell on the clock ports.
+functional constraints without a driving cell on the clock ports. Each input
+pin of a Liberty view carries a maximum transition: the edge of the
+BUFx4_ASAP7_75t_R that the constraints put at the clock port, plus 10%, the
+edge with which the block was signed off.
 
 The SDC views of both levels are written by the timer (``write_sdc``) from
 the level's final database with its extracted parasitics, one session for

@@ -166,8 +166,10 @@ $(FOREST_DIR)/final.ok: $(FOREST_RESULTS)/6_final.gds $(FOREST_STAMPS)/checks
 
 # ECO on the routed partition
 # Slew, capacitance, setup and hold are repaired on the routed database with
-# its extracted parasitics, and the stage's database is the partition's final
-# result. The settings stay out of config.mk, whose content stamps every
+# its extracted parasitics, after leaf nets that capture setup misses are
+# delayed where their registers' launches allow it (eco_clock.tcl), and the
+# stage's database is the partition's final result. ECO_SKEW_STEP is about the
+# delay of one BUFx12f on a leaf net at SS. The settings stay out of config.mk, whose content stamps every
 # stage from the clock tree on.
 FOREST_FINAL := 7_eco
 FOREST_ECO_SETTINGS := \
@@ -177,11 +179,14 @@ FOREST_ECO_SETTINGS := \
   ECO_HOLD_MARGIN=10 \
   ECO_BUFFERED_PORTS="scan_out*" \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
-  ECO_EDIT_TCL= \
+  ECO_EDIT_TCL=flow/rse_forest/eco_clock.tcl \
+  ECO_SKEW_CELL=BUFx12f_ASAP7_75t_L \
+  ECO_SKEW_STEP=20 \
+  ECO_SKEW_MARGIN=40 \
   ECO_ROUTE_ITERATIONS=6
 
 $(FOREST_STAMPS)/eco: FORCE
-	@$(STAMP) $@ $(FOREST_CONFIG) flow/common/eco.tcl --text '$(FOREST_ECO_SETTINGS)'
+	@$(STAMP) $@ $(FOREST_CONFIG) flow/common/eco.tcl flow/rse_forest/eco_clock.tcl --text '$(FOREST_ECO_SETTINGS)'
 
 $(FOREST_RESULTS)/7_eco.odb: $(FOREST_DIR)/final.ok $(FOREST_STAMPS)/eco
 	$(call timed,eco,$(FOREST_DIR)) $(call FOREST_RUN,flow/common/eco.tcl,7_eco) $(FOREST_ECO_SETTINGS)
