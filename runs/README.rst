@@ -318,3 +318,47 @@ will be needed.
      - 0 router markers, sign-off DRC and LVS pass
      - 51,811
      - 106,010 um2 die
+   * - `budgets-1.1 <budgets-1.1.rst>`_
+     - 748be67
+     - both
+     - flat timing of release 1.0 measured from the partition's reference register; budgets revised
+     - +2.1 (top), +20.4 (inside)
+     - 0
+     - +7.6 (top), +2.8 (inside)
+     - not run
+     - not run
+     - as release 1.0
+     - as release 1.0
+   * - `forest-route-6 <forest-route-6.rst>`_
+     - 0097787 (flow before the SRAM lead change)
+     - rse_forest
+     - rebuilt on the revised budgets to GDS, then its ECO stage (forest-eco-4); sign-off timing fails
+     - -10.0, -6.5 after ECO
+     - -46.8, -22.5 after ECO
+     - +5.0, +9.9 after ECO
+     - 0
+     - 0 router markers
+     - 27,619 before ECO
+     - 17,662 um2 die
+   * - `cluster-cts-3 <cluster-cts-3.rst>`_
+     - 64a698a
+     - rse_cluster
+     - clock-tree stage on release 1.0's placement, partition taps chosen at SS and FF
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - as release 1.0
+     - 106,010 um2 die
+   * - `forest-route-7 <forest-route-7.rst>`_
+     - ac8c137
+     - rse_forest
+     - rebuilt to GDS with capture-based SRAM leads, ECO stage with the leaf-skew edit (forest-eco-5); sign-off timing passes
+     - -11.3 (flow) before ECO, +7.1 after
+     - 0 after ECO
+     - +6.6 after ECO
+     - 0
+     - 0 router markers
+     - 27,624 before ECO
+     - 17,662 um2 die
