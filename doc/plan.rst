@@ -1,0 +1,686 @@
+Rigadoon-RSE physical and clocking plan
+=======================================
+
+Rigadoon-RSE is built in two levels. The top, ``rse_cluster``, holds the
+document input, BM25, the feature queue, the cascade control, the result
+output and the APB registers in a central spine. The four cascade stages are
+four placed instances of one hardened partition, ``rse_forest``, which is
+built once and placed in the four quadrants around the spine. The core clock
+is 1.125 GHz (888.9 ps) at the SS corner.
+
+The figures on this page are planning estimates derived from the kit's macro
+views and the targets. Measured counts, timing and IR drop are recorded with
+the runs in ``runs/``.
+
+Levels and sizes
+----------------
+
+=============  ==================================  ==================  ======================================
+Level          Instances                           Cells (estimate)    SRAMs
+=============  ==================================  ==================  ======================================
+top            ``rse_cluster``                     16,000              2 x fakeram_256x128, 1 x fakeram_256x64
+partition      ``u_forest0`` to ``u_forest3``      26,000 each         8 x fakeram7_256x32, 8 x fakeram7_128x64
+cluster        1                                   120,000             67
+=============  ==================================  ==================  ======================================
+
+The partition figures hold at ``LANES`` = 8. Each lane has one node SRAM and
+one leaf table, so every lane added to the partition adds eight SRAMs to the
+cluster. ``LANES`` may be set from 6 to 12 without a change in the stage
+interval. The partition is instantiated without parameter overrides, so the
+value built into the partition is the value that the top sees.
+
+``LANES`` is chosen on the predicted placed cell count, not the synthesized
+count, because scan, hold and clock tree buffers are added after synthesis.
+The count at first synthesis and the growth to the first placement are
+recorded, and ``LANES`` is then set to bring the placed partition nearest
+26,000 cells. The partition outline and SRAM bands are derived again from the
+chosen value.
+
+The estimates of the top and the cluster were too low. The measured sizes
+stand, and the design is neither padded nor cut to meet an estimate:
+
+=============  ==========  ==============  ================================
+Level          Estimate    Synthesized     Routed
+=============  ==========  ==============  ================================
+partition      26,000      25,076          27,903 (forest-route-3)
+top            16,000      43,748          50,719 (cluster-route-2)
+cluster        120,000     144,052         162,331
+=============  ==========  ==============  ================================
+
+The top's synthesized count is that of cluster-route-5. By unit, as the
+synthesis report counts them:
+
+=========================  =======  ==============================================
+Unit                       Cells    Cause of its size
+=========================  =======  ==============================================
+BM25                       8,445    two quotients a cycle: two 13-stage dividers
+                                    (3,215 and 2,944 cells) and their multiplies
+stage buffers (four)       7,543    four entries of slot, score and ID per stage
+document input             5,805    the two-beat input buffer and the nine-beat
+                                    FIFO of 256-bit beats, about 2,800 flip-flops
+feature bus                2,991    a 256-bit register stage beside each
+                                    partition and its repeaters, about 1,300
+                                    flip-flops
+APB registers              2,861    shadow parameter set and read multiplexer
+admission                  2,601    documents from header to BM25 verdict, and
+                                    passed documents waiting for stage 0
+counters                   1,981    the counters and their snapshot for APB reads
+parameter handshake        1,450    the core's copy of the parameter set and the
+                                    BM25 constants derived from it
+slot list                  1,207    free list of the 85 queue slots, searched for
+                                    both outcomes of a take
+model loader               1,014    word select of the payload beats
+=========================  =======  ==============================================
+
+Clocks and modes
+----------------
+
+=========  ==============  ===========================  ==================
+Mode       ``scan_en``     ``clk``                      ``pclk``
+=========  ==============  ===========================  ==================
+``func``   0               888.9 ps                     5 ns, asynchronous
+``shift``  1               10 ns                        10 ns
+=========  ==============  ===========================  ==================
+
+Every clock has 25 ps of setup and 8 ps of hold uncertainty, and cells and
+nets carry 5% OCV. Setup is signed off at SS and hold at SS and FF. The
+fakeram macros have a typical timing view only, so their access, setup and
+hold times carry a 10% derate at every corner. ``clk`` and ``pclk`` have no
+timed paths between them. Every crossing goes through a synchronizer or the
+parameter and snapshot handshake.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The 25 ps of setup uncertainty covers jitter and the clock error that no
+analysis sees. Skew between the top's own registers is not budgeted apart
+from it: every path is timed with the propagated tree, and the repair and
+useful skew of the tree stage work against the real arrivals. What the tree
+must meet is set by the interfaces and the sign-off limits:
+
+=====================================  ===========================  ==========================
+Figure                                 Limit                        Reason
+=====================================  ===========================  ==========================
+port registers against their mean      within 44.4 ps (5% of the    the port budgets count
+                                       period) at SS and FF         from the mean
+each partition's reference register    within 30 ps at SS and FF    the partition budgets
+against the top's registers at its                                  count from it
+ports
+transition at a partition's clock      the partition's own port     as signed off
+pin                                    plus 10%
+transition at register clock pins      60 ps at TT                  sign-off's clock check
+SRAM clock lead over its registers     30 to 75 ps                  the SRAM's 55 ps hold
+=====================================  ===========================  ==========================
+
+The tree builder puts the clock gates on a macro tree and balances it against
+the free registers with delay buffers at the root of the register tree. The
+leaves are then trimmed toward the late end of the registers, with chains that
+end in the tree's cell, and useful skew delays leaf nets toward setup misses,
+leaving the port registers' leaves alone. The project's own clock report gives
+skew, insertion, clock-pin transition and the hold-buffer count at SS and FF.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are asynchronous active-low inputs of the top. Each
+is sampled by a two-stage synchronizer in its own clock domain and the
+synchronizer output is registered once more before it fans out. Every
+flip-flop has a synchronous reset, because the ASAP7 scan flip-flops have no
+asynchronous clear. The synchronizer stages are plain scan flip-flops and no
+stage but the last feeds anything other than the next stage. Assertion passes
+the synchronizer as well as release, so a reset must be held low for at least
+three cycles of a running clock to be seen reliably.
+
+Each partition receives the registered core reset on its ``rst_n`` port from
+a copy of the last stage of its own (``g_forest_reset[i].u_copy``), which is
+placed beside the partition's pins. The four copies and ``core_rst_n`` take
+the same synchronizer output, so every one of them releases in the same
+cycle. With the one register in the spine, the far row's reset arrived 54 ps
+late at SS in flat timing of cluster-route-5.
+
+``doc_ready`` and ``apb_pready`` leave the top from boundary registers whose
+inputs are gated by the synchronizer output, one cycle ahead of the registered
+reset that the logic uses. The ready ports therefore fall before the logic
+behind them enters reset and rise only after it has left it. The APB slave
+starts a transfer on ``apb_psel`` and ``apb_penable`` alone, so an access whose
+setup phase fell in reset still completes.
+
+Scan
+----
+
+Full scan uses SDFHx1 flip-flops. The SDFHx1 has an inverting output (QN), so
+every stage of a chain inverts and the shift data at ``scan_out`` depends on
+the parity of the chain length. Clock gates are ICGx1 cells with SE driven by
+``scan_en``, so every gated clock runs during shift. Chains of ``clk`` and
+``pclk`` flip-flops are kept apart and need no lockup latches.
+
+The top has 24 chains and each partition four. Chain 4p+c of the top is chain
+c of ``u_forest``\ p (chains 0 to 15), chains 16 to 22 hold the top's ``clk``
+flip-flops and chain 23 its ``pclk`` flip-flops. The scan ports are declared
+in the RTL, which ties the outputs of the top's own chains to 0 until the flow
+stitches them.
+
+Node-step budget
+----------------
+
+A node step is a loop through the node SRAM that cannot be pipelined, so it is
+budgeted cycle by cycle. Cycle A runs from the SRAM clock to the step
+registers (SRAM read, feature select, registering of byte, threshold, right
+child and leaf flag). Cycle B runs from the step registers to the SRAM address
+pins (compare, next-address mux).
+
+Each lane's two SRAM clock pins are taken off the macro tree and hung on the
+lane's own register tree about 50 ps early. At FF an SDFHx1 changes its output
+35 to 44 ps after its clock, which with the SRAM clock aligned is less than the
+SRAM's derated hold of 55 ps (50 ps x 1.1) and would need a hold buffer on every
+SRAM input. With the SRAM clock 50 ps early the launching register changes at
+least 35 + 50 = 85 ps after the SRAM clock, which covers 55 ps of hold and 8 ps
+of uncertainty without buffers. The same 50 ps is added to cycle A and taken
+from cycle B.
+
+===========================  ===========================================  ==============
+Cycle                        Derivation at SS                             Logic budget
+===========================  ===========================================  ==============
+A, SRAM clock aligned        (888.9 - 25 - 240 - 37) / 1.05               about 560 ps
+A, SRAM clock 50 ps early    (888.9 + 50 - 25 - 240 - 37) / 1.05          about 605 ps
+B, SRAM clock aligned        (888.9 - 25 - 55) / 1.05                     about 770 ps
+B, SRAM clock 50 ps early    (888.9 - 50 - 25 - 55) / 1.05                about 720 ps
+===========================  ===========================================  ==============
+
+The terms are the period, the setup uncertainty, the derated SRAM access
+(218 ps x 1.1 = 240 ps), the SDFHx1 setup of 37 ps and the derated SRAM setup
+of 55 ps, and the division applies the 5% OCV. Cycle A spends its budget on the
+feature index fan-out, the 96-to-1 byte select over the 768-bit active buffer
+and the wires from the SRAM pins. Cycle B needs about 300 ps for the compare
+and the address mux, which leaves more than half of its budget after the
+50 ps transfer.
+
+Feature-queue port budget
+-------------------------
+
+The feature queue is one single-port memory, and at full input rate it has no
+spare cycle. Over one stage interval of 48 cycles:
+
+=====================================  ==========  ==================================
+Traffic                                Cycles      Origin
+=====================================  ==========  ==================================
+Writes                                 36          12 candidates x 3 beats, one
+                                                   candidate every 4 cycles
+Reads                                  12          4 stages x 3 beats, one document
+                                                   per stage every 48 cycles
+Total                                  48          every cycle of the port
+=====================================  ==========  ==================================
+
+Features are written before BM25 decides, so the write load does not fall with
+the BM25 pass rate. Reads take priority, so the hand-off keeps its bound, and
+writes take every cycle that no read takes. The beat FIFO in front of the queue
+absorbs the feature beats that arrive during a run of reads. Beats arrive at 3
+per 4 cycles, so the 12 reads of four stages meeting in one burst displace
+12 x 3/4 = 9 beats, and the FIFO holds 9 beats. If the cascade keeps stage
+reads 11 cycles apart, a burst is 3 reads and about 3 beats wait. The
+testbench reports the high-water mark (``BEAT_FIFO_PEAK``) at saturated input.
+A dispatch never reads a slot before its three beats are written.
+
+Hand-off
+--------
+
+From ``score_valid`` at stage p to the first ``feat_valid`` at stage p+1 takes
+at most 8 cycles when stage p+1 holds its credit and no other queue read
+waits. The longest pair is ``u_forest1`` (north-east) to ``u_forest2``
+(south-west), which crosses the spine and the channel between the rows.
+
+=======  ================================================
+Cycle    Step
+=======  ================================================
+1        score captured in the spine register beside the
+         stage's ports
+2        running score added and compared with the stage
+         threshold
+3        slot address presented to the feature queue
+4        feature queue read
+5, 6     repeater registers to the far row
+7, 8     spare
+=======  ================================================
+
+In the steady unpruned state each stage runs about 11 cycles behind the one
+before it. An assertion in the cluster RTL checks the bound for every pair of
+stages and fails the testbench when it fires.
+
+Partition floorplan
+-------------------
+
+The partition is placed in R0 as the master orientation and routes on M1 to
+M6. At ``LANES`` = 8 the SRAMs take 8 x 8.36 x 42.0 + 8 x 16.72 x 21.6 =
+about 5,700 um2 and the cells an estimated 2,900 um2. At 53% utilization this
+gives 8,600 / 0.53 = about 16,200 um2, and a rectangle 1.5 times taller than
+wide is about 104 x 156 um.
+
+The SRAMs stand in two bands flush with the north and south core edges, lanes
+0 to 3 in the north band and lanes 4 to 7 in the south band (``LANES``/2 lanes
+per band in general). Every fakeram pin is on one long edge (M4), so the SRAMs
+are set in facing pairs, MY beside R0, across pin channels. Each band reads,
+west to east:
+
+======================================  ================
+Element                                 Width (um)
+======================================  ================
+two node SRAMs facing across a channel  2 x 8.36 + 7
+two stacks of two leaf tables facing    2 x 16.72 + 13
+across a channel
+two node SRAMs facing across a channel  2 x 8.36 + 7
+======================================  ================
+
+The macros and channels take 93.9 um and the band is planned at about 98 um,
+with the rest left for halos. A band is about 43 um high (two stacked leaf
+tables of 21.6 um), so with clearance the middle region is about 66 um high.
+
+The channel widths follow from the nets at each mouth, which leave on the
+vertical layers M3 (36 nm pitch) and M5 (48 nm pitch). A 7 um channel has
+7000/36 + 7000/48 = about 340 tracks, about 255 after the router's layer
+adjustment. The four leaf tables of a stack bring 4 x 138 = 552 signal nets,
+or 4 x 74 + 64 = 360 nets when one write-data bus is shared by every SRAM of
+the band, which is allowed because model writes reach one SRAM at a time. A
+13 um leaf channel gives about 630 tracks, about 475 after adjustment. A node
+channel carries 2 x 43 + 32 = 118 nets and 7 um is enough.
+
+Each lane's logic sits at the mouths of its channels, on the inner side of
+its band. The middle region holds the port registers on the west, the feature
+buffers in the centre and the reduce tree between them. Every signal port is
+on the west edge, centred on its height.
+
+Power pins are M6 straps. A third of the M6 tracks over the partition is kept
+for the top. The partition blocks M6 in horizontal bands of about 4 um in every
+12 um over its whole height, so its own M6 straps still reach every SRAM, and
+its abstract leaves those bands open.
+
+Top floorplan
+-------------
+
+The partitions stand 2 x 2 around a central north-south spine, with the west
+pair mirrored (MY) so that every partition's ports face the spine. Mirroring
+about the vertical axis keeps every pin at its height. The plain channel
+between the north and south rows is at most 12 um. The plan set the spine at
+44 um for an estimated 16,000 top cells. The top came out at about 45,000
+placed cells (7,330 um2), and in a 44 um spine the strip beside the SRAMs was
+63% full before the clock tree, whose legalization then failed on 166 cells
+(DPL-0036). A 52 um spine took the clock tree, but after it the spine held
+8,150 um2 of cells at 58% of its free area on average and up to 75% at its
+north end, and the first detailed-routing pass left 40,540 violations there
+(runs/cluster-route-1.rst). The spine is therefore 60 um wide, and bands
+across the whole die north (17.3 um) and south (8.6 um) of the partition rows
+give the document input, APB, BM25 and result logic room at the ends of the
+spine, where they meet their ports. With the partition abstract
+(109.0 x 162.0 um) and about 4 um at each core edge the outline is
+
+* width: 4.3 + 109.0 + 60.3 + 109.0 + 4.3 = 287.0 um
+* height: 4.3 + 8.6 + 162.0 + 10.8 + 162.0 + 17.3 + 4.3 = 369.4 um
+
+which is 1.29 times taller than wide and 0.106 mm2 in area. The same cells
+then take about 35% of the free area of the spine and the bands.
+
+=======================  ==============================================
+Spine, north to south    Contents
+=======================  ==============================================
+north band and edge      document input, APB registers, BM25
+mid height               the two feature-queue SRAMs stacked north-south
+                         (2 x 84 um), cascade control and feature-bus
+                         repeaters beside them
+south edge and band      tag table, result output
+=======================  ==============================================
+
+The queue SRAMs are stacked because side by side they would take about 40 um
+of the spine with their halos. Stacked, a 16.7 um macro leaves about
+39 um beside it for the cascade control and repeaters. The feature bus is
+broadcast from the queue to all four partitions, with a register stage beside
+each partition's ports and a separate ``feat_valid`` for each.
+
+Document input and APB pins are on the north edge, result pins on the south
+edge. Signals route up to M7. M8 and M9 carry power, and M7 straps join them to
+the partitions' M6 power pins.
+
+Power and IR drop
+-----------------
+
+=====================  =======  ==============  ==========
+SRAM                   Count    Power (each)    Total
+=====================  =======  ==============  ==========
+fakeram7_256x32        32       3 mW            96 mW
+fakeram7_128x64        32       3 mW            96 mW
+fakeram_256x64         1        4 mW            4 mW
+fakeram_256x128        2        5 mW            10 mW
+total                  67                       206 mW
+=====================  =======  ==============  ==========
+
+The SRAM power is a planning figure. Over the whole block it is
+206 mW / 0.096 mm2 = about 2.1 W/mm2. A partition puts 48 mW on its two bands
+of about 98 x 43 um each, about 5.7 W/mm2, so the bands set the grid.
+
+The static IR-drop limit is 3% per rail, shared as 0.5% within the partition
+and 2.5% at the top. The drop of the top grid grows with the current density
+times the square of the bump pitch, so the pitch for each rail is derived from
+the band density rather than the average, and the feed points are spread over
+each bump's pad on the M9 straps. The estimate is a pitch of about 36 um or
+less per rail. An IR run of both levels at the floorplan stage, with the SRAM
+powers above, fixes the pitch.
+
+Port budgets
+------------
+
+The top's port budgets come from the targets. A budget holds for both
+directions of its interface, because both directions travel the same
+distance. Minimum delays are zero, and input and output delays count from the
+mean clock arrival at the port registers. Every port is registered at the
+boundary.
+
+=============================  ==========  =========  =========
+Interface                      Clock       Input      Output
+=============================  ==========  =========  =========
+documents (``doc_*``)          ``clk``     355 ps     355 ps
+results (``res_*``)            ``clk``     445 ps     445 ps
+APB (``apb_*``)                ``pclk``    2.25 ns    2.25 ns
+=============================  ==========  =========  =========
+
+Partition port budgets
+----------------------
+
+The partition is built and signed off once, against one set of port budgets,
+and the top must keep each of its four instances within that set. In the
+partition's sign-off every input, ``clk`` included, is driven by a
+BUFx4_ASAP7_75t_R and every output drives 8 fF. Every functional port is
+registered inside the partition.
+
+Every input and output delay counts from the partition's reference register.
+The partition's SDC takes the register whose clock arrival, midway between
+early and late, lies nearest the mean of all its registers (``at_mean_arrival``),
+at each corner. The abstract step writes that register's latency from the
+``clk`` pin, late and early, beside each Liberty view
+(``rse_forest_WC.reference``, ``rse_forest_BC.reference``). The top places
+the partition's clock pin against that latency, the top's clock report
+measures the window below against it, and flat timing measures every budget
+from the register itself.
+
+=================================================  ====  ==================================  ==============  =======
+Ports                                              Dir   Register at the other end           Maximum         Minimum
+=================================================  ====  ==================================  ==============  =======
+``feat_valid``, ``feat_load``, ``feat_data``       in    feature-bus stage beside the pins   320 ps          -10 ps
+``rst_n``                                          in    core reset copy beside the pins     180 ps          0
+``feat_credit``, ``score_*``, ``model_error``      out   ``u_cascade`` capture register      160 ps          -40 ps
+``scan_en``, ``scan_in``                           in    none, top ports                     50% of period   0
+``scan_out``                                       out   none, top ports                     50% of period   70 ps
+=================================================  ====  ==================================  ==============  =======
+
+The scan maxima come to 444.4 ps in ``func`` and 5.0 ns in ``shift``.
+
+Clock at the partition pin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets hold only for a clock that reaches the partition's ``clk`` pin as
+the partition's sign-off assumed it. The top must meet two limits at every
+instance, at SS and at FF:
+
+==============  ======================================================  ================
+Limit           Rule                                                    Value
+==============  ======================================================  ================
+transition      no slower than a BUFx4_ASAP7_75t_R driving the pin,     58.3 ps SS,
+                as in the partition's sign-off, plus 10%                28.0 ps FF, +10%
+arrival         pin arrival plus the reference register's late          30 ps either way
+                latency, against the mean late arrival of the top's
+                registers at that instance's functional ports
+==============  ======================================================  ================
+
+Each boundary path runs between the partition's registers and the top's
+registers at its ports, so an offset between the two moves every boundary
+figure one for one. The 30 ps window is the margin that each budget carries
+(see Revision from flat timing).
+
+The top hangs each partition's clock pin on the register tree above its own
+port registers, within 120 um of the pin, with a BUFx12f_ASAP7_75t_L tap
+buffer and its delay buffers beside the pin, outside the partition's edge.
+The tree above the tap is then common to both ends of every boundary path.
+The tap net and the number of delay buffers are chosen for the least of the
+larger offset of SS and FF, each corner's offset taken against that corner's
+reference latency (271.7 ps at SS and 171.6 ps at FF for the partition of
+release 1.0). The top's port registers and the partition's registers scale
+differently from SS to FF, because the top's tree has long wires and the
+partition's is dominated by cells. In the routed top of release 1.0 the FF
+offset lay 15 ps below the SS offset in the north row and 21 to 23 ps above
+it in the south row. A tap balanced at SS alone left the FF offsets near the
+edge of the window, and the ECO stage then moved the north pins by delay
+cells whose size came from an earlier result's clock report. The tap is now
+chosen at the clock-tree stage from the stage's own arrivals, and no clock
+figure measured on an earlier result enters the build. The registers at
+the partitions' ports are kept out of the useful-skew step, as the chip's
+port registers are.
+
+The first trial of this rule on the placed top of release 1.0, with the
+partition of release 1.0, gave these offsets at the clock-tree stage
+(placement parasitics), in ps:
+
+=============  ==========  ==========
+Instance       SS          FF
+=============  ==========  ==========
+``u_forest0``  -4.2        -16.3
+``u_forest1``  +3.9        -5.7
+``u_forest2``  -18.4       +4.8
+``u_forest3``  -12.3       +7.7
+=============  ==========  ==========
+
+The first top built on the rule (cluster-route-7, on the partition of
+forest-route-6 after its ECO stage) gave, at its clock-tree stage:
+
+=============  ==========  ==========
+Instance       SS          FF
+=============  ==========  ==========
+``u_forest0``  -12.9       +0.8
+``u_forest1``  -14.1       +4.6
+``u_forest2``  +25.1       +26.8
+``u_forest3``  +9.1        +25.8
+=============  ==========  ==========
+
+``u_forest2`` came out late at both corners. Of the 25 free tree nets within
+120 um of its pin, only the clock root's net is early enough, and the tap's
+long wire from it made the pin late; the next nets of the register tree
+arrive about 160 ps later. A tap built as two buffers with the long wire
+between them, or a trunk net nearer the south row, is the open fix.
+
+A delay buffer adds about 23 ps at SS and 14 ps at FF, so each buffer moves
+the difference between the corners by about 9 ps, and the step of 23 ps
+leaves ``u_forest2`` of cluster-cts-3 at -18.4 ps (no further buffer) or
++18.8 ps (one more). A finer delay step would centre it closer. The window
+is checked again on the routed, extracted top by the own clock report at SS
+and FF, and the budgets themselves by flat timing. The build has no later
+step that moves a partition's clock, so a routed offset outside the window
+is a failed run.
+
+Derivation from the top floorplan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every feature input and result output meets a top register beside the
+partition's pins, so its budget covers one short hop in the top and never the
+distance between the rows. The longest hand-off, from ``u_forest1``
+(north-east) to ``u_forest2`` (south-west), crosses that distance in cycles 5
+and 6 of its 8 (see Hand-off), which load the repeater next to the queue and
+then the stage beside the far partition. Each is a full cycle of the top and
+is timed by the top's own sign-off. ``rst_n`` also comes from a register
+beside the pins, a copy of the core reset register for each instance. One
+group does carry the far row inside a budget: the scan ports are wired from
+the top's pins on the south edge with no register between.
+
+The partition's 296 signal pins stand on the west edge of the R0 master, on M4
+at a pitch of 0.144 um, in a column of 42.5 um centred on its 162.0 um height
+(59.8 to 102.3 um, ``clk`` at 79.4 um). Mirroring about the vertical axis
+keeps every height, so in both orientations the column faces the spine at the
+same height. The top floorplan puts the columns at:
+
+=============  ============  ======  ==========  ===============  ==============
+Instance       Place         Orient  Pin edge x  Pin column y     ``clk`` pin y
+=============  ============  ======  ==========  ===============  ==============
+``u_forest0``  north-west    MY      113.3 um    245.5 to 288.0   265.1 um
+``u_forest1``  north-east    R0      173.7 um    245.5 to 288.0   265.1 um
+``u_forest2``  south-west    MY      113.3 um    72.7 to 115.2    92.3 um
+``u_forest3``  south-east    R0      173.7 um    72.7 to 115.2    92.3 um
+=============  ============  ======  ==========  ===============  ==============
+
+The west (MY) pins face the 39.3 um strip between the partition and the SRAM
+column (x 152.6 to 169.3 um), and their stage and capture registers stand
+directly beside them. The east (R0) pins stand 4.3 um from the SRAM column,
+which holds the tag table (y 19.4 to 61.4 um) and the two queue halves
+(y 95.0 to 179.0 and 181.2 to 265.2 um). No cell fits in that gap once the
+2 um row halos of the SRAMs and partitions are cut out. A pin beside a queue
+SRAM is therefore reached over it on M5 and M6 from the strip, across the
+SRAM's 16.7 um, the 4.3 um gap and the 2 um halo, about 23 um in all
+(``u_forest1``: 137 pins, the scan inputs to ``feat_data[127]`` and ``clk``;
+``u_forest3``: 141 pins, ``feat_data[146]`` to ``scan_out``).
+
+A feature input's latest arrival is the stage register's clock offset from
+the partition's reference, its clock-to-output, and the drive over the hop.
+In release 1.0 (cluster-eco-3) ``u_forest1``'s worst feature input,
+``feat_data[14]``, arrived 286.9 ps after the reference at SS: the stage
+register's clock lay 32.6 ps after the reference, its SDFHx1 took 139.0 ps to
+drive 15.8 fF, and the INVx1 that ends every stage register took 111.2 ps
+over the 23 um to the pin, with 127 ps of transition there. The partition's
+first cell then took 68 ps where its sign-off, behind a BUFx4, gave it
+about 33. The west pins' worst, 261.0 ps at ``u_forest0``, held a clock
+offset of 46.1 ps. Two changes in the top act on those causes: the clock-tree
+stage places the partitions against the reference at both corners (above),
+and every inverter or buffer that drives a partition input is raised to
+the BUFx4's strength (x4) after global placement, as the partition's sign-off
+assumes.
+
+At SS the maximum budget of an input must cover the stage's clock-to-output,
+the hop and the offset of the stage's clock from the reference, and at FF the
+minimum budget must cover the earliest change at the pin against the
+reference, which the clock at the pin moves one for one. The outputs are
+measured as the time that the top leaves before its capture, counted the
+same way. The setup and hold uncertainty enter an output figure once: the
+top's required time holds them, and so does the partition's own check
+against its output delay, so they cancel.
+
+Revision from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing (``make flat-timing``) reads both levels' netlists and
+parasitics in one session for each mode and corner, and in ``func`` measures
+every port group of every instance from the instance's reference register:
+an input's latest and earliest arrival at its first cell inside the
+partition, and an output's required time at its driver there (``budgets.csv``).
+``make cluster-budgets`` holds those figures against the budgets in the
+partition's SDC.
+
+The first budgets, those of release 1.0, had a maximum of 300 ps on the
+feature inputs and ``rst_n``, 400 ps on the results, and 30% and 40% of the
+period on the scan ports. Their minima, first 0, were set to -30 ps (0 on the
+scan outputs) after flat timing on placement parasitics for the top
+(cluster-route-1), before any extracted top existed.
+
+The revision that the requirements ask for comes from flat timing of the
+signed-off top of release 1.0 (cluster-eco-3, extracted at both levels),
+measured from the reference register. Each maximum is the latest figure of
+the four instances, at SS or FF, plus the 30 ps window, and each minimum the
+earliest less 30 ps, both rounded outward to 10 ps. The scan maxima, 430 and
+420 ps by that rule, are taken up to half the period so that they scale with
+the shift clock. In ps:
+
+==============  ==================  ==================  ==================  ==================  ==================
+Group           ``u_forest0``       ``u_forest1``       ``u_forest2``       ``u_forest3``       Budget, first /
+                latest / earliest   latest / earliest   latest / earliest   latest / earliest   revised
+==============  ==================  ==================  ==================  ==================  ==================
+``feat_*``      261.0 / 55.1        286.9 / 55.2        215.2 / 20.4        219.6 / 32.3        300, -30 /
+                                                                                                320, -10
+``rst_n``       81.2 / 36.6         132.9 / 57.0        147.6 / 54.7        134.6 / 44.0        300, -30 /
+                                                                                                180, 0
+results         77.1 / 7.2          126.0 / 22.9        36.9 / 4.1          39.2 / -5.5         400, -30 /
+                                                                                                160, -40
+scan inputs     395.8 / 107.5       359.7 / 73.4        285.4 / 32.6        290.2 / 30.9        266.7, -30 /
+                                                                                                444.4, 0
+scan outputs    384.2 / 162.4       387.0 / 151.5       212.8 / 100.3       250.2 / 111.1       355.6, 0 /
+                                                                                                444.4, 70
+==============  ==================  ==================  ==================  ==================  ==================
+
+The feature inputs, ``rst_n`` and the results lay inside their first budgets
+at every instance. The scan ports did not: the scan inputs arrive over the
+wire from the top's south edge, and in ``func`` the top's scan input budget
+leaves them most of a cycle, which the partition must now meet. The scan
+inputs and outputs reach only the first and last register of each chain.
+``scan_en`` reaches every SE pin, but it is held at 0 by case analysis in
+``func`` and is timed only in ``shift``, where half of 10 ns leaves its tree
+4.6 ns.
+
+Each figure above holds the clock offset of its own launch or capture
+register in the top. Taken out, the longest feature input path is 254.3 ps
+(``u_forest1``, the hop over the queue SRAM) and the shortest 40.9 ps at FF
+(``u_forest2``). ``rst_n`` spans 41.1 to 151.6 ps, and the results need at most
+110.2 ps and at least 1.1 ps. The budgets therefore leave each register at
+an instance's ports this offset from the partition's reference:
+
+=============================  ==============  ==============
+Registers in the top           Later by        Earlier by
+=============================  ==============  ==============
+feature-bus stage              65.7 ps         50.9 ps
+core reset copy                28.4 ps         41.1 ps
+``u_cascade`` capture          41.1 ps         49.8 ps
+=============================  ==============  ==============
+
+The window of 30 ps holds the mean of those registers, and their spread
+about the mean is whatever the tree gives them. In release 1.0 one stage
+register at ``u_forest0`` lay 56.6 ps after the reference at SS while the
+mean lay 46.1 ps after it. The window is therefore the tree's target, and
+the budgets are held by ``make cluster-budgets`` on flat timing of the routed
+top, which reads every register's own arrival. The scan ports have no
+register in the top, so their figures move with the top's insertion delay,
+which no limit bounds. Their margins (48.6 ps late at ``u_forest0``, 30.9 ps
+early at ``u_forest3``) are measured in both modes by flat timing.
+
+The figures that release 1.0 recorded for this table (cluster-route-6:
+376.3 ps into ``u_forest1``, scan inputs up to 452.0 ps) counted from the
+clock pin plus the abstract's ``max_clock_tree_path`` (278.1 ps), and the
+clock report counted the partition's insertion from its own port-register
+mean with the driving cell's delay in it (303.5 ps), against the top's
+registers at the chip's ports. Neither is the reference of the partition's
+SDC, which lies about 272 ps after the pin at SS, and the registers at the
+chip's ports are not those at the partition's. Every figure, window and tap
+now counts from the one reference above. The budgets were taken from a
+build whose clock taps, ECO delay cells and partition input drivers release
+1.1 changes, so the figures of the rebuilt top stand beside them in runs/
+as the after case.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Risk
+     - Plan
+   * - Node-step loop: SRAM access, 96-to-1 select over a 768-bit bus,
+       compare and next address in 2 cycles, in every lane
+     - Register between select and compare, select placed beside the active
+       buffer, active buffer duplicated for each band if the wiring calls for
+       it. Judged at the first placement.
+   * - Feature-buffer wiring among 16 SRAMs with two thirds of M6
+     - SRAM bands at the partition edges leave the middle region to the
+       buffers and lanes.
+   * - Leaf-table channel congestion
+     - 13 um leaf channels and a shared write-data bus per band. Global route
+       of the placed partition before detailed work.
+   * - Far-row hand-off
+     - Repeater registers in the spine, and an RTL assertion of the 8-cycle
+       bound for every stage pair.
+   * - Partition clock latency against the top's flip-flops and SRAMs
+     - Each partition tapped from the register tree above its own port
+       registers, with its last buffer beside the pin, placed against its
+       reference register's latency at SS and FF, and the pin held to the
+       transition and arrival limits of the partition budgets. Checked by the
+       top's own clock report and by flat timing.
+   * - IR drop with 64 SRAMs on a 0.096 mm2 block
+     - Dense M8 and M9 mesh and a bump pitch derived from the band density,
+       checked by IR runs at the floorplan stage.
+   * - Cell growth after synthesis (scan, hold and tree buffers)
+     - ``LANES`` chosen on the predicted placed count.
+   * - One set of partition port budgets for four placements
+     - Budgets taken at the worst of the four instances from flat timing with
+       extracted parasitics at both levels, counted from the partition's
+       reference register, with the 30 ps clock window as margin, and held
+       at every instance by ``make cluster-budgets`` on flat timing of the
+       routed top.
