@@ -362,3 +362,14 @@ will be needed.
      - 0 router markers
      - 27,624 before ECO
      - 17,662 um2 die
+   * - `cluster-route-7 <cluster-route-7.rst>`_
+     - 64a698a
+     - rse_cluster
+     - rebuilt on forest-route-6's partition (after ECO): clock tree with partition taps at SS and FF, global route; detailed route
+     - +9.9 (tree), -4.6 (global route)
+     - -4.6 (global route)
+     - +9.2 (tree), +10.0 (global route)
+     - 0
+     - see record
+     - 50,313 at global route
+     - 106,010 um2 die

@@ -43,3 +43,10 @@ hold, func, FF                     +3.8 ps         +9.9 ps         +6.6 ps
 hold buffers                       2,556           2,242           2,255
 reference latency, SS / FF         271.7 / 171.6   277.2 / 175.4   278.4 / 175.4
 =================================  ==============  ==============  ==============
+
+The whole sign-off of this result, ``signoff run`` with a copy of
+signoff/rse_forest.toml whose paths name this build folder (``-j 3``),
+passed 28 checks (slack, sdc, drc, lvs, ir, power, equiv, bench, coverage,
+mutants and the rest). Its one error was the run record, since the copy's
+name (``rse_forest_b``) has no row in runs/signoff.csv; the row of
+``rse_forest`` was not written again. Power 104.58 mW.

@@ -19,22 +19,31 @@ to GDS, the top's ECO stage included, in 19,414 s, and ended with 14 of 14
 steps passed ([runs/release-1.0](runs/release-1.0.rst)): the partition
 `rse_forest` and the top `rse_cluster` both give `SIGNOFF PASS` with the
 release bars, and the project's own checks, flat timing and `make handoff`
-pass. The release reproduced, file for file, the build that was made stage by
-stage before it (forest-route-5; cluster-route-6 with its ECO stage,
-[runs/cluster-eco-3](runs/cluster-eco-3.rst)), so the figures below hold for
-it. Setup is +2.1 ps at SS and hold +8.8 ps at FF at the top. Port registers
-lie within 38.1 ps of the mean (44.4 ps), and clock pins reach 53.6 ps at
-TT. Power is 454.3 mW, and IR drop 1.62% VDD and 1.74% VSS against 2.5%.
-Equivalence, RTL matching, the gate-level bench, electrical rules, DRC, LVS
-and routing pass. The top's figures are its row in
-[runs/signoff.csv](runs/signoff.csv). The ECO stage places the cells ahead of
-the north partitions' clock pins from the offsets that the clock report
-measured on a previous ECO result, because the stage's own estimate before
-routing read them 21 to 27 ps high. Margins are thin (top setup +2.1 ps,
-hold inside the north instances +2.8 ps at FF in flat timing), and the top
-exceeds some partition budgets that flat timing still meets (see the plan).
-signoff/pending is empty. Figures below come from the runs named beside them,
-recorded in [runs/](runs/README.rst) with their commits.
+pass. The figures in the table are that release's (forest-route-5;
+cluster-route-6 with its ECO stage, [runs/cluster-eco-3](runs/cluster-eco-3.rst)).
+Setup is +2.1 ps at SS and hold +8.8 ps at FF at the top. Port registers lie
+within 38.1 ps of the mean (44.4 ps), and clock pins reach 53.6 ps at TT.
+Power is 454.3 mW, and IR drop 1.62% VDD and 1.74% VSS against 2.5%. The
+top's figures are its row in [runs/signoff.csv](runs/signoff.csv).
+
+**The flow at this commit is that of release 1.1, which is not yet made.**
+Measured from the register that the partition's constraints count from,
+release 1.0's top kept every partition budget but the scan ports', while its
+partition clocks lay up to 61 ps from the top's registers at their ports and
+its feature and scan inputs reached the partitions with 167 to 512 ps edges
+([runs/budgets-1.1](runs/budgets-1.1.rst)). Release 1.1 revises the budgets
+from that flat timing, measures them and the clock window from one
+reference (`make flat-timing`, `make cluster-budgets`), places the partition
+clocks at SS and FF in the clock-tree stage with no figure from an earlier
+result, drives every partition input at x4, limits the transition at every
+input of the partition's view, and hands off SDCs written by the timer. The
+partition rebuilt on the revised budgets passed every sign-off check in a run
+under a second configuration name, whose run record was not written (setup
++7.1 ps, hold +6.6 ps, [runs/forest-route-7](runs/forest-route-7.rst)). The top has
+not yet been rebuilt to its ECO stage on it, so neither level of release 1.1
+is signed off. Margins are thin at both levels. signoff/pending is empty.
+Figures below come from the runs named beside them, recorded in
+[runs/](runs/README.rst) with their commits.
 
 The RTL is frozen at commit 4aca62d. After it an RTL change needs a reason from
 a report, a review or a failing test, stated in its commit.
@@ -45,7 +54,7 @@ a report, a review or a failing test, stated in its commit.
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +20.4 ps; top: +2.1 ps; flat: met in every instance and on every boundary path (top +2.1 ps) | forest-route-5, cluster-eco-3 |
 | Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +3.8 ps at FF; top: +8.8 ps at FF; flat: top +7.6 ps, inside the instances +2.8 ps at FF | forest-route-5, cluster-eco-3 |
-| Clock tree: port registers against the mean, clock-pin transition | within 44.4 ps (5% of the period); 60 ps at TT | top: 38.1 ps at SS, 36.0 ps at FF; 53.6 ps at TT; partitions within 30 ps of the top's port registers (own clock report, -26.6 to +28.3 ps) | cluster-eco-3 |
+| Clock tree: port registers against the mean, clock-pin transition | within 44.4 ps (5% of the period); 60 ps at TT | top: 38.1 ps at SS, 36.0 ps at FF; 53.6 ps at TT; partitions within 30 ps of the top's port registers as release 1.0's clock report counted them (-26.6 to +28.3 ps); counted from the partition's reference against the registers at its ports, -61.0 to +19.0 ps | cluster-eco-3, budgets-1.1 |
 | APB clock, asynchronous | 5 ns | crossings pass | forest-route-3, cluster early run |
 | Stage interval, unpruned, four depth-6 trees per lane | at most 48 cycles | 48 cycles | bench `test=workload` |
 | BM25 rate | one document per 4 cycles | 4 cycles | bench `test=bm25_rate` |
@@ -77,7 +86,8 @@ docutils (`.ci/run` installs the Python packages).
     make cluster-eco        # ECO stage on the routed top, its final result
     make signoff            # both levels from a clean checkout, sign-off (release bars) and own checks
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
-    make flat-timing        # both levels flat in OpenSTA
+    make flat-timing        # both levels flat in OpenSTA, with the partition budget figures
+    make cluster-budgets    # those figures against the partition's budgets and input transition limit
     make scan-shift-forest scan-shift-cluster   # scan shift through every chain
     tb/run.sh               # the ten testbench runs in Verilator
     scripts/xcheck.sh       # four-state reset simulation in Icarus
