@@ -365,11 +365,11 @@ will be needed.
    * - `cluster-route-7 <cluster-route-7.rst>`_
      - 64a698a
      - rse_cluster
-     - rebuilt on forest-route-6's partition (after ECO): clock tree with partition taps at SS and FF, global route; detailed route
-     - +9.9 (tree), -4.6 (global route)
-     - -4.6 (global route)
-     - +9.2 (tree), +10.0 (global route)
+     - rebuilt on forest-route-6's partition (after ECO) to its final stage; no ECO stage, no sign-off
+     - +2.2 (final report)
      - 0
-     - see record
+     - -13.2 (final report, FF)
+     - 0
+     - 0 router markers
      - 50,313 at global route
      - 106,010 um2 die

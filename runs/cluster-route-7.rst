@@ -36,3 +36,15 @@ At the clock-tree stage setup was +9.9 ps and hold +17.0 (SS) and +9.2 ps
 (FF), with 2,285 hold buffers. Global route: no overflow, setup -4.6 ps at
 SS (the stage repairs to a 35 ps margin), hold +19.2 and +10.0 ps, 50,313
 cells, utilization 82.0% in the stage report.
+
+Detailed routing ended with 0 violations (``route_drc.rpt``), and the final
+stage's report (``6_final``, extracted, the flow's constraints) reads::
+
+    setup WC: worst slack 2.2 ps, tns 0.0 ps
+    hold WC: worst slack 8.8 ps, tns 0.0 ps
+    hold BC: worst slack -13.2 ps, tns -62.1 ps
+
+Hold at FF misses before the ECO stage, which was not run. Not run on this
+result: the ECO stage, sign-off, flat timing, ``make cluster-budgets`` and
+the own clock report, so the routed offsets and the after figures of the
+budgets are not measured.
