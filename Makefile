@@ -140,7 +140,7 @@ SIGNOFF_LANE1 := signoff-build-forest
 SIGNOFF_LANE2 := signoff-forest test-xcheck forest-check scan-shift-forest clock-report-forest vt-share-forest
 SIGNOFF_LANE3 := signoff-build-cluster
 SIGNOFF_LANE4 := signoff-cluster
-SIGNOFF_LANE5 := scan-shift-cluster flat-timing cluster-budgets clock-report-cluster vt-share-cluster handoff
+SIGNOFF_LANE5 := scan-shift-cluster flat-timing cluster-budgets cluster-loads clock-report-cluster vt-share-cluster handoff
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-build-forest signoff-build-cluster signoff-forest signoff-cluster

@@ -55,8 +55,13 @@ if { [info exists ::env(CLOCK_REPORT_SPEF)] && $::env(CLOCK_REPORT_SPEF) != "" }
   read_spef $::env(CLOCK_REPORT_SPEF)
   set parasitics "extracted, [file tail $::env(CLOCK_REPORT_SPEF)]"
 } else {
+  # Unrouted, the clock wires are estimated on M5 as both levels' clock-tree
+  # stages estimate them (cts_prepare.tcl). With the platform's 51 ohm/um the
+  # top's registers read about 90 ps later than the stage that built the
+  # tree saw them (cluster-cts-4).
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 set block [ord::get_db_block]
 set design [$block getName]

@@ -312,6 +312,34 @@ cluster-budgets-cases:
 	! $(PARTITION_BUDGETS) --figures tests/cases/budgets_missing.csv > build/budgets_missing.rpt
 	grep "FAIL: .* has no figure for shift ff u_forest3 scan_out" build/budgets_missing.rpt
 
+# load on every partition output in the routed top, against the set_load of
+# the partition's constraints, which its sign-off times its outputs with
+PARTITION_LOAD = $(shell sed -nE 's/^set_load +([0-9.]+) +\[all_outputs\].*/\1/p' constraints/rse_forest.common.sdc)
+LOADS_DIR ?= $(OWN_CLUSTER)
+# $(1) netlist, $(2) SPEF, $(3) limit, $(4) report
+partition_loads = LOADS_LIBERTY="$$($(CLUSTER_ORFS) print-WC_LIB_FILES | sed -n 's/^WC_LIB_FILES: //p')" \
+  LOADS_NETLIST=$(1) LOADS_SPEF=$(2) LOADS_DESIGN=rse_cluster LOADS_BLOCK=rse_forest LOADS_LIMIT=$(3) \
+  sta -threads 1 -no_init -no_splash -exit scripts/partition_loads.tcl > $(4) 2>&1
+
+.PHONY: cluster-loads cluster-loads-cases
+cluster-loads:
+	@mkdir -p $(LOADS_DIR)
+	@test -n "$(PARTITION_LOAD)" || { echo "cluster-loads: no set_load on all outputs in constraints/rse_forest.common.sdc"; false; }
+	$(call partition_loads,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef,$(PARTITION_LOAD),$(LOADS_DIR)/partition_loads.rpt) \
+	  || { grep -v "^Warning" $(LOADS_DIR)/partition_loads.rpt | tail -20; false; }
+	grep -v "^Warning" $(LOADS_DIR)/partition_loads.rpt
+
+# a limit below every routed load, and parasitics that are not there, must
+# each be refused
+cluster-loads-cases:
+	@mkdir -p $(LOADS_DIR)/cases
+	! { $(call partition_loads,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).spef,0.1,$(LOADS_DIR)/cases/low_limit.rpt); }
+	grep -q "^FAIL: u_forest0/.* load .* above 0.10 fF" $(LOADS_DIR)/cases/low_limit.rpt
+	grep -q "^partition loads: FAIL, .* pins above 0.1 fF" $(LOADS_DIR)/cases/low_limit.rpt
+	! { $(call partition_loads,$(CLUSTER_RESULTS)/$(CLUSTER_FINAL).v,$(LOADS_DIR)/cases/missing.spef,$(PARTITION_LOAD),$(LOADS_DIR)/cases/no_spef.rpt); }
+	grep -q "^partition loads: FAIL: cannot read .*missing.spef (LOADS_SPEF)" $(LOADS_DIR)/cases/no_spef.rpt
+	@echo "cluster-loads-cases: a low limit and missing parasitics were refused"
+
 # abstract for the chip: LEF, and Liberty in one session a corner
 CLUSTER_ABSTRACT := $(CLUSTER_OUT)/abstract
 

@@ -88,6 +88,7 @@ docutils (`.ci/run` installs the Python packages).
     make handoff            # GDS, LEF, Liberty, netlist, SPEF and SDC of both levels
     make flat-timing        # both levels flat in OpenSTA, with the partition budget figures
     make cluster-budgets    # those figures against the partition's budgets and input transition limit
+    make cluster-loads      # load on every partition output in the routed top against the partition's set_load
     make scan-shift-forest scan-shift-cluster   # scan shift through every chain
     tb/run.sh               # the ten testbench runs in Verilator
     scripts/xcheck.sh       # four-state reset simulation in Icarus
