@@ -489,3 +489,71 @@ the findings.
        its output delay each hold the uncertainty once, so it cancels; the
        plan says so.
      - plan, Derivation from the top floorplan
+
+Findings of the first release 1.1 run
+-------------------------------------
+
+The first ``make signoff`` of release 1.1's flow from a clean checkout
+(release-1.1-rc1 in the run records) and the reading of its results gave R1
+to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The partition's own clock report failed: lane 6's node SRAM led its
+       lane's registers by 80.6 ps against 75 ps. Counting the lead from the
+       capture registers where they stand ahead of the lane's mean
+       (forest-route-7) put that SRAM on a tree level 75.2 ps ahead at the
+       tree stage, the rule adds delay buffers only toward its own target,
+       and a delay buffer moves a tap by 27 to 30 ps.
+     - medium
+     - The tree stage caps each SRAM's lead over its lane's mean at 65 ps,
+       10 ps inside the window. Where a tap leads by more, each combination
+       of LVT and RVT tap and pin buffers with up to two more delay buffers
+       is measured and the earliest arrival within the cap is kept.
+     - forest-route-8: lane 6's node SRAM at 58.4 ps after the tree stage
+       and 64.2 ps routed, every lead within 42.8 to 66.9 ps; own clock
+       report passes at SS and FF
+   * - R2
+     - On the capped partition, sign-off missed setup by 4.6 ps on cycle A
+       of lane 1 (``u_node_ram`` to ``feature[6]``). The ECO stage's leaf
+       delay skipped that leaf because its miss (-20.2 ps in the flow's
+       constraints) was larger than one delay buffer's 20 ps.
+     - medium
+     - A leaf whose registers capture a miss gets one delay buffer for each
+       20 ps of the miss, as many as the paths they launch allow with 40 ps
+       to spare, and setup repair takes the rest. Leaves of port registers
+       are left alone: two buffers on lane 4's sum registers put one 51.1 ps
+       off the port registers' mean against sign-off's 44.4 ps.
+     - forest-route-8: SIGNOFF PASS, setup +8.0 ps, hold +9.8 ps; the
+       versions before it in its record
+   * - R3
+     - On the top's clock-tree database the own clock report put
+       ``u_forest0`` and ``u_forest1`` 57.8 and 62.4 ps before the top's
+       registers at SS, where the tree stage's own lines gave +10.9 and
+       +2.2 ps. Unrouted, the report estimated clock wires at the platform's
+       51 ohm/um, while both tree stages estimate them on M5.
+     - low
+     - The clock report estimates unrouted clock wires on M5. Routed
+       databases are read with their SPEF as before.
+     - release-1.1-rc1's clock-tree database: every offset, pin arrival and
+       register mean equal to the stage's lines at SS and FF, both corners
+       pass
+   * - R4
+     - ``make signoff`` did not run ``make cluster-budgets``, which the
+       release must pass, and nothing measured the load that the top puts
+       on the partition's outputs against the 8 fF that its sign-off
+       assumes.
+     - low
+     - ``cluster-budgets`` and a new ``cluster-loads`` (total capacitance of
+       the top's net on every partition output, read from the top's SPEF)
+       run in make signoff's last lane.
+     - release-1.1-rc1 (cluster-budgets); cluster-loads on that run's
+       routed top

@@ -145,7 +145,7 @@ proc forest_distance { first second } {
 # the SRAM off the tree, and a second one beside the SRAM drives its 25 fF
 # clock pin. Driven from the tree side alone, the pin load at the far end of
 # a wire of up to 80 um made the tap's delay range from 40 to 140 ps.
-proc forest_hang_sram_clocks { srams lead } {
+proc forest_hang_sram_clocks { srams lead lead_max } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
@@ -255,25 +255,101 @@ proc forest_hang_sram_clocks { srams lead } {
       set count [expr { int(floor(($target - $arrival + 5.0) / $step)) }]
       if { $count < 1 } { break }
       for { set k 0 } { $k < $count && $delays < 6 } { incr k } {
-        set input [$buffer findITerm A]
-        set feed [$input getNet]
         incr delays
-        set delay [odb::dbInst_create $block $delay_master "${name}_clock_delay_$delays"]
-        set delayed [odb::dbNet_create $block "${name}_clock_delayed_$delays"]
-        $delayed setSigType CLOCK
-        $input disconnect
-        [$delay findITerm A] connect $feed
-        [$delay findITerm Y] connect $delayed
-        $input connect $delayed
-        $delay setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
-        $delay setPlacementStatus PLACED
+        forest_insert_tap_delay $name $delays $buffer $delay_master $driver_box
       }
       estimate_parasitics -placement
       set step [expr { max(8.0, ([forest_pin_arrival $inst clk] - $arrival) / $count) }]
     }
+    # A lead counted from early capture registers, or a tree level well
+    # before the target, can leave the SRAM more than lead_max ahead of the
+    # lane's mean. A delay buffer moves it by 27 to 30 ps, which can cost the
+    # capture registers more than the cap asks for (lane 6's node SRAM went
+    # from 75.2 to 47.8 ps), so the tap and pin buffers' threshold voltage
+    # (RVT is a few ps slower than LVT) and up to two more delay buffers are
+    # tried, and the earliest arrival within the cap is kept.
+    if { $mean - [forest_pin_arrival $inst clk] > $lead_max } {
+      set delays [forest_cap_sram_lead $name $inst $buffer $pin_buffer $mean $lead_max $delays \
+        $delay_master $driver_box]
+    }
     lappend ::forest_sram_taps $name $lane $mean $delays
   }
   global_connect
+}
+
+# a delay buffer of the SRAM's tap between its tap buffer and the net that
+# feeds it, beside the tree net's driver
+proc forest_insert_tap_delay { name index buffer delay_master driver_box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  set delay [odb::dbInst_create $block $delay_master "${name}_clock_delay_$index"]
+  set delayed [odb::dbNet_create $block "${name}_clock_delayed_$index"]
+  $delayed setSigType CLOCK
+  $input disconnect
+  [$delay findITerm A] connect $feed
+  [$delay findITerm Y] connect $delayed
+  $input connect $delayed
+  $delay setLocation [expr { [$driver_box xMax] + $dbu }] [$driver_box yMin]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+# The SRAM's tap slowed until its lead over the lane's mean is at most
+# lead_max: each combination of LVT or RVT tap and pin buffers with zero to
+# two more delay buffers is measured, and the earliest arrival within the cap
+# is kept (the latest one where none is within it). Returns the number of
+# delay buffers.
+proc forest_cap_sram_lead { name inst buffer pin_buffer mean lead_max delays delay_master driver_box } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap_base [string map {_ASAP7_75t_L ""} [[$buffer getMaster] getName]]
+  set pin_base [string map {_ASAP7_75t_L ""} [[$pin_buffer getMaster] getName]]
+  set added {}
+  set options {}
+  for { set extra 0 } { $extra <= 2 } { incr extra } {
+    if { $extra > 0 } {
+      lappend added [forest_insert_tap_delay $name [expr { $delays + $extra }] $buffer $delay_master $driver_box]
+    }
+    foreach tap_vt {L R} {
+      foreach pin_vt {L R} {
+        $buffer swapMaster [[ord::get_db] findMaster ${tap_base}_ASAP7_75t_$tap_vt]
+        $pin_buffer swapMaster [[ord::get_db] findMaster ${pin_base}_ASAP7_75t_$pin_vt]
+        estimate_parasitics -placement
+        lappend options [list [forest_pin_arrival $inst clk] $extra $tap_vt $pin_vt]
+      }
+    }
+  }
+  set within [lsort -real -index 0 [lmap option $options {
+    expr { $mean - [lindex $option 0] <= $lead_max ? $option : [continue] } }]]
+  if { [llength $within] } {
+    set choice [lindex $within 0]
+  } else {
+    set choice [lindex [lsort -real -index 0 $options] end]
+  }
+  lassign $choice arrival extra tap_vt pin_vt
+
+  # the delay buffers beyond the choice taken out again, last first
+  foreach delay [lreverse [lrange $added $extra end]] {
+    set input [$buffer findITerm A]
+    set delayed [$input getNet]
+    set feed [[$delay findITerm A] getNet]
+    $input disconnect
+    [$delay findITerm A] disconnect
+    [$delay findITerm Y] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $delayed
+    $input connect $feed
+  }
+  $buffer swapMaster [[ord::get_db] findMaster ${tap_base}_ASAP7_75t_$tap_vt]
+  $pin_buffer swapMaster [[ord::get_db] findMaster ${pin_base}_ASAP7_75t_$pin_vt]
+  estimate_parasitics -placement
+  set lead [expr { $mean - [forest_pin_arrival $inst clk] }]
+  utl::info FLW 877 [format "%s: lead over its lane's mean %.1f ps with %d more delay buffers, tap %s, pin %s%s" \
+    $name $lead $extra [[$buffer getMaster] getName] [[$pin_buffer getMaster] getName] \
+    [expr { $lead > $lead_max ? ", above the cap of $lead_max ps" : "" }]]
+  return [expr { $delays + $extra }]
 }
 
 # mean clock arrival of the registers that an SRAM's outputs reach

@@ -80,6 +80,13 @@ export POST_CTS_TCL           = $(FOREST_FLOW)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export FOREST_FLOW_SDC       := $(SDC_FILE)
 export FOREST_SRAM_LEAD       = 50
+# The lead may count from the SRAM's capture registers, which can stand well
+# ahead of the lane's mean, and the tap lands on the nearest tree level. The
+# own clock report holds each lead over the lane's mean within 30 to 75 ps;
+# routing added 5.4 ps to the tree stage's 75.2 ps lead of lane 6's node
+# SRAM, which then failed it at 80.6 ps. The tree stage therefore keeps each
+# lead over the lane's mean at most FOREST_SRAM_LEAD_MAX, 10 ps inside.
+export FOREST_SRAM_LEAD_MAX   = 65
 
 # The hold margin covers the few ps by which the top's flat timing reads
 # hold inside the block worse than the block alone. Floorplan repair reads

@@ -20,7 +20,7 @@ estimate_parasitics -placement
 forest_trim_free_trunk
 
 # SRAM clock taps
-forest_hang_sram_clocks $::forest_sram_clocks $::env(FOREST_SRAM_LEAD)
+forest_hang_sram_clocks $::forest_sram_clocks $::env(FOREST_SRAM_LEAD) $::env(FOREST_SRAM_LEAD_MAX)
 
 # scan chains in clock order
 source $::env(COMMON_FLOW)/scan_stitch.tcl
