@@ -557,3 +557,15 @@ to R4.
        run in make signoff's last lane.
      - release-1.1-rc1 (cluster-budgets); cluster-loads on that run's
        routed top
+   * - R5
+     - Built on forest-route-8's partition, the top's clock-tree stage left
+       ``u_forest3`` 37.6 ps before the top's registers at its ports at SS
+       (-4.1 ps at FF). The tap's choice predicts every candidate net with
+       the tap delay measured on one of them, and the SRAM taps load the
+       tree after it.
+     - medium
+     - Once every tap is hung, each partition's offsets are measured again
+       and its delay chain is made one buffer longer or shorter while that
+       lowers the larger offset of the two corners.
+     - cluster-cts-4: the same placement within 20.2 ps at SS and 10.1 ps
+       at FF

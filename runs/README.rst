@@ -373,3 +373,25 @@ will be needed.
      - 0 router markers
      - 50,313 at global route
      - 106,010 um2 die
+   * - `forest-route-8 <forest-route-8.rst>`_
+     - 5364c5b
+     - rse_forest
+     - from the clock tree of forest-route-7 with SRAM leads capped at 65 ps, ECO leaf delays by the miss, port-register leaves kept; SIGNOFF PASS
+     - -29.6 (flow) before ECO, +8.0 after
+     - 0 after ECO
+     - +9.8 after ECO
+     - 0
+     - 0 router markers
+     - 27,656 after ECO (sign-off)
+     - 17,662 um2 die
+   * - `cluster-cts-4 <cluster-cts-4.rst>`_
+     - e66ee28 (rc1), 5364c5b (base) and the commit that adds it (retrim)
+     - rse_cluster
+     - clock tree and global route on forest-route-7 and forest-route-8; partition offsets within 20.2 ps with the retrim
+     - +2.2 at global route (base), -16.6 (rc1)
+     - 0 (base)
+     - +9.3 at global route (base)
+     - 0
+     - not routed
+     - not recorded
+     - 106,010 um2 die

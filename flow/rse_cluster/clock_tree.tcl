@@ -268,6 +268,66 @@ proc cluster_hang_forest_clocks { forests latencies } {
   global_connect
 }
 
+# Each partition's offsets measured again once every tap is hung, and its
+# delay chain made one buffer longer or shorter while that lowers the larger
+# offset of the two corners. The tap's choice predicts every candidate net
+# with the measured delay of one, and the SRAM taps load the tree after it:
+# cluster-route-8 left u_forest3 at -37.6 ps at SS and -4.1 ps at FF, where
+# one more buffer would have given about -12 and +11.
+proc cluster_offsets_cost { name registers latencies } {
+  set targets [dict create]
+  foreach corner [dict keys $latencies] {
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr { $sum + [dict get [block_corner_arrivals [$register getName]/CLK] $corner] }]
+    }
+    dict set targets $corner [expr { $sum / [llength $registers] - [dict get $latencies $corner] }]
+  }
+  return [cluster_offset_cost [block_corner_arrivals $name/clk] $targets]
+}
+
+proc cluster_retrim_forest_clocks { } {
+  set block [ord::get_db_block]
+  foreach { name registers latencies targets } $::cluster_forest_taps {
+    set inst [$block findInst $name]
+    set cost [cluster_offsets_cost $name $registers $latencies]
+    set start $cost
+    set moves 0
+    for { set round 0 } { $round < 6 } { incr round } {
+      set pin_net [[$inst findITerm clk] getNet]
+      set last [[cluster_driver $pin_net] getInst]
+      set box [$last getBBox]
+      set added [cluster_insert_delay $pin_net [$box xMax] [$box yMin]]
+      estimate_parasitics -placement
+      set longer [cluster_offsets_cost $name $registers $latencies]
+      if { $longer < $cost - 0.5 } {
+        set cost $longer
+        incr moves
+        continue
+      }
+      cluster_remove_delay $added
+      estimate_parasitics -placement
+      if { ![string match clock_delay_* [$last getName]] } { break }
+      cluster_remove_delay $last
+      estimate_parasitics -placement
+      set shorter [cluster_offsets_cost $name $registers $latencies]
+      if { $shorter < $cost - 0.5 } {
+        set cost $shorter
+        incr moves -1
+        continue
+      }
+      set previous [[cluster_driver [[$inst findITerm clk] getNet]] getInst]
+      set box [$previous getBBox]
+      cluster_insert_delay [[$inst findITerm clk] getNet] [$box xMax] [$box yMin]
+      estimate_parasitics -placement
+      break
+    }
+    utl::info FLW 878 [format "%s: larger offset %.1f ps, %+d delay buffers, now %.1f ps" \
+      $name $start $moves [cluster_offsets_cost $name $registers $latencies]]
+  }
+  global_connect
+}
+
 # the tap net and number of delay buffers whose predicted offsets have the
 # least largest magnitude
 proc cluster_best_tap { options tap step targets } {

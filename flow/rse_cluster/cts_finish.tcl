@@ -18,6 +18,9 @@ cluster_hang_forest_clocks $::cluster_forest_clocks $latencies
 # SRAM clock taps
 cluster_hang_sram_clocks $::cluster_sram_clocks $::env(CLUSTER_SRAM_LEAD)
 
+# partition taps measured again with every tap on the tree
+cluster_retrim_forest_clocks
+
 # scan chains in clock order
 source $::env(COMMON_FLOW)/scan_stitch.tcl
 scan_reorder cluster_pin_arrival [cluster_scan_chains]
