@@ -569,3 +569,16 @@ to R4.
        lowers the larger offset of the two corners.
      - cluster-cts-4: the same placement within 20.2 ps at SS and 10.1 ps
        at FF
+   * - R6
+     - The partition's sign-off times its outputs into 8 fF (a register
+       input and up to 60 um of wire). In release-1.1-rc1's routed top
+       (``6_final``), 35 of the 124 partition outputs carry more: up to
+       17.98, 21.00 and 12.57 fF at ``u_forest0``, ``u_forest1`` and
+       ``u_forest3`` (``u_forest2`` at most 4.48 fF), mostly ``score_data``
+       into ``u_cascade/score_q``, whose wire alone reaches 20.2 fF.
+     - medium
+     - Open. The top is to put a buffer beside each partition output, or
+       the partition is to be signed off into the load that the top
+       measures; flat timing of both netlists with both SPEFs already times
+       the real load.
+     - ``make cluster-loads`` (new), on release-1.1-rc1's final stage

@@ -195,6 +195,19 @@ and the wires from the SRAM pins. Cycle B needs about 300 ps for the compare
 and the address mux, which leaves more than half of its budget after the
 50 ps transfer.
 
+The registers that take the read data stand behind the lane's field clock
+gate and can lie well ahead of the lane's mean, so the tree stage counts the
+50 ps from the earlier of the lane's mean and those capture registers. It
+then keeps each lead over the lane's mean at 65 ps at most, 10 ps inside the
+own clock report's window of 30 to 75 ps, because routing moved one lead by
+5.4 ps. A delay buffer moves a tap by 27 to 30 ps, so for a tap over the cap
+the stage measures LVT and RVT tap and pin buffers with up to two more delay
+buffers and keeps the earliest arrival within it (forest-route-8: leads of
+42.8 to 64.2 ps routed). The ECO stage then delays the leaves of capture
+registers that still miss, one buffer for each 20 ps of the miss, where the
+paths that they launch allow it, and never a leaf of port registers, whose
+spread about their mean the port budgets rely on.
+
 Feature-queue port budget
 -------------------------
 
@@ -481,7 +494,26 @@ Instance       SS          FF
 120 um of its pin, only the clock root's net is early enough, and the tap's
 long wire from it made the pin late; the next nets of the register tree
 arrive about 160 ps later. A tap built as two buffers with the long wire
-between them, or a trunk net nearer the south row, is the open fix.
+between them, or a trunk net nearer the south row, was the open fix. On the
+placement of release-1.1-rc1 the same rule put every instance within 16.4 ps
+(cluster-cts-4), so that fix has not been built.
+
+The tap's choice predicts every candidate net with the tap delay measured on
+one of them, and the SRAM taps load the tree after it. On forest-route-8's
+partition the stage left ``u_forest3`` at -37.6 ps at SS and -4.1 ps at FF,
+where one more delay buffer would have served. Once every tap is hung, the
+stage now measures each partition's offsets again and makes its delay chain
+one buffer longer or shorter while that lowers the larger offset of the two
+corners (cluster-cts-4):
+
+=============  ==========  ==========  ==========  ==========
+Instance       SS, before  FF, before  SS, after   FF, after
+=============  ==========  ==========  ==========  ==========
+``u_forest0``  +1.2        +4.1        +1.2        +4.1
+``u_forest1``  -11.1       -0.3        +6.3        +10.1
+``u_forest2``  -17.4       +6.6        -17.4       +6.6
+``u_forest3``  -37.6       -4.1        -20.2       +6.5
+=============  ==========  ==========  ==========  ==========
 
 A delay buffer adds about 23 ps at SS and 14 ps at FF, so each buffer moves
 the difference between the corners by about 9 ps, and the step of 23 ps

@@ -54,8 +54,11 @@ Run         Overflow  Setup SS      Hold SS       Setup FF      Hold FF
 ==========  ========  ============  ============  ============  ============
 rc1         0         -16.6 ps      +19.9 ps      +182.2 ps     +9.4 ps
 base        0         +2.2 ps       +20.0 ps      +193.7 ps     +9.3 ps
+retrim      0         +2.2 ps       +20.0 ps      +193.7 ps     +9.3 ps
 ==========  ========  ============  ============  ============  ============
 
-rc1's worst path runs from ``u_param_sync/idf[97]`` (clock 584.3 ps) to
+The retrim changed no worst figure at global route: the worst paths lie in
+the top's own logic (``u_bm25``), and the endpoint lists of the two runs
+first differ at their 29th line. rc1's worst path runs from ``u_param_sync/idf[97]`` (clock 584.3 ps) to
 ``u_bm25/partial_low[17]`` (clock 452.2 ps): 132 ps of skew against it. No
 top in this record was routed in detail.

@@ -8,8 +8,8 @@
 #   LOADS_DESIGN   the top's module
 #   LOADS_BLOCK    the partition's cell name
 #   LOADS_LIMIT    the assumed load, fF
-# Each pin's load is the total capacitance of the top's net on it (wire and
-# the pins of its loads), as sta reports it. Prints one line for each
+# Each pin's load is the top's net on it as sta reports it: its wire and its
+# load pins, without the driving pin's own capacitance. Prints one line for each
 # instance, a FAIL line for each pin above the limit and a last line
 # 'partition loads: PASS' or 'partition loads: FAIL'. A missing input, an
 # unread report line or a pin without a net fails.
@@ -73,10 +73,30 @@ foreach inst [lsort [lmap cell $instances { get_full_name $cell }]] {
     if { $error ne "" } {
       fail "report_net on [get_full_name $net]: $error"
     }
-    if { ![regexp -line {^\s*Total capacitance:\s*([0-9]+(?:\.[0-9]+)?)(-([0-9]+(?:\.[0-9]+)?))?\s*$} $text -> low - high] } {
-      fail "no total capacitance read for [get_full_name $net]: [string trim $text]"
+    # the load outside the pin: the wire and the load pins, without the
+    # driving pin's own capacitance, which report_net counts among the pins
+    if { ![regexp -line {^\s*Wire capacitance:\s*([0-9]+(?:\.[0-9]+)?)(-([0-9]+(?:\.[0-9]+)?))?\s*$} $text -> low - high] } {
+      fail "no wire capacitance read for [get_full_name $net]: [string trim $text]"
     }
     set load [expr { $high eq "" ? $low : max($low, $high) }]
+    set section ""
+    set loads 0
+    foreach line [split $text "\n"] {
+      if { [regexp {^\s*(Driver|Load) pins\s*$} $line -> section] } { continue }
+      if { $section ne "Load" || [string trim $line] eq "" } { continue }
+      if { [regexp {\s(input|output|bidirect)\s+port\s*$} $line] } {
+        incr loads
+        continue
+      }
+      if { ![regexp {\s([0-9]+(?:\.[0-9]+)?)(-([0-9]+(?:\.[0-9]+)?))?\s*$} $line -> low - high] } {
+        fail "unread load pin line for [get_full_name $net]: [string trim $line]"
+      }
+      set load [expr { $load + ($high eq "" ? $low : max($low, $high)) }]
+      incr loads
+    }
+    if { !$loads } {
+      fail "no load pin read for [get_full_name $net]"
+    }
     if { $load > $worst } {
       set worst $load
       set worst_pin $pin_name
