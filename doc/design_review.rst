@@ -555,8 +555,8 @@ to R4.
      - ``cluster-budgets`` and a new ``cluster-loads`` (total capacitance of
        the top's net on every partition output, read from the top's SPEF)
        run in make signoff's last lane.
-     - release-1.1-rc1 (cluster-budgets); cluster-loads on that run's
-       routed top
+     - release-1.1-rc1: cluster-budgets ran and failed on one transition;
+       cluster-loads on that run's routed top (R6)
    * - R5
      - Built on forest-route-8's partition, the top's clock-tree stage left
        ``u_forest3`` 37.6 ps before the top's registers at its ports at SS

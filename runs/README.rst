@@ -395,3 +395,14 @@ will be needed.
      - not routed
      - not recorded
      - 106,010 um2 die
+   * - `release-1.1-rc1 <release-1.1-rc1.rst>`_
+     - e66ee28
+     - both
+     - make signoff from a clean checkout: partition signed off, its own clock report and the top's setup, partition clock window and rst_n transition failed
+     - -22.9 (top, flat and ECO stage), +7.1 (partition)
+     - -53.8 (flat, top)
+     - +5.2 (flat, FF)
+     - 0
+     - 0 router markers
+     - not recorded
+     - 106,010 um2 die

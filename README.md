@@ -36,12 +36,23 @@ from that flat timing, measures them and the clock window from one
 reference (`make flat-timing`, `make cluster-budgets`), places the partition
 clocks at SS and FF in the clock-tree stage with no figure from an earlier
 result, drives every partition input at x4, limits the transition at every
-input of the partition's view, and hands off SDCs written by the timer. The
-partition rebuilt on the revised budgets passed every sign-off check in a run
-under a second configuration name, whose run record was not written (setup
-+7.1 ps, hold +6.6 ps, [runs/forest-route-7](runs/forest-route-7.rst)). The top has
-not yet been rebuilt to its ECO stage on it, so neither level of release 1.1
-is signed off. Margins are thin at both levels. signoff/pending is empty.
+input of the partition's view, and hands off SDCs written by the timer.
+A first `make signoff` of that flow from a clean checkout (commit e66ee28,
+[runs/release-1.1-rc1](runs/release-1.1-rc1.rst)) signed off the partition
+but failed its own clock report (an SRAM 80.6 ps ahead of its lane against
+75 ps); its top ended its ECO stage 22.9 ps short of setup in its own
+logic, and routed, `u_forest1`'s clock lay 38.8 ps before the top's
+registers at its ports against 30 ps, while every flat timing figure of
+the partition ports lay inside the revised budgets. The
+partition rebuilt since with capped SRAM leads gives `SIGNOFF PASS` (setup
++8.0 ps, hold +9.8 ps, [runs/forest-route-8](runs/forest-route-8.rst)) and
+passes its own clock report; its figures are the partition's rows in
+[runs/signoff.csv](runs/signoff.csv). The top has been taken to global
+route on it (setup +2.2 ps, no overflow, partition offsets within 20.2 ps,
+[runs/cluster-cts-4](runs/cluster-cts-4.rst)), not further, so neither
+level of release 1.1 is signed off. The top loads partition outputs with up
+to 21.0 fF against the 8 fF that the partition is signed off into
+(`make cluster-loads`, open). signoff/pending is empty.
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
