@@ -26,7 +26,19 @@ Steps, in the lanes of ``scripts/signoff_all.sh``::
                                                     against 64.1 and 30.8 ps
             FAIL  clock-report-cluster      99 s   u_forest1 -38.8 ps (SS), -38.2 ps (FF) against 30 ps
             PASS  vt-share-cluster           0 s
-    lane 4  (top sign-off: see below)
+            PASS  handoff                  199 s   the four SDCs read back alone, equal worst setup slack;
+                                                    50 files in SHA256SUMS
+    lane 4  FAIL  signoff-cluster         1659 s   SIGNOFF FAIL rse_cluster: 26 passed; failed: slack, clocks,
+                                                    electrical, record
+
+The run ended ``test: 11 passed, 4 failed`` at 08:09:21 UTC (exit 1). The
+top's sign-off failures::
+
+    fail slew/func/SS: 1 pins over; worst u_forest1/rst_n 0.06857 ns (at most 0.0638)   (also TT, FF, shift)
+    fail setup/func/SS: -0.02288 ns (at least 0), u_param_sync/idf[97]$_DFF_P_/QN to u_bm25/partial_low[17]$_DFF_P_/D; 3 of 23469 endpoints miss
+    fail port_skew/func/SS/clk: 0.073433 ns (at most 0.044445), u_doc_input/g_fifo[4].data[166]$_DFF_P_/CLK at 0.5606, mean 0.4872; 2 of 603 port registers over
+
+and the record check, whose row is release 1.0's.
 
 .. image:: images/rse_cluster_rc1_clocks.png
    :width: 260

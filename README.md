@@ -43,7 +43,8 @@ but failed its own clock report (an SRAM 80.6 ps ahead of its lane against
 75 ps); its top ended its ECO stage 22.9 ps short of setup in its own
 logic, and routed, `u_forest1`'s clock lay 38.8 ps before the top's
 registers at its ports against 30 ps, while every flat timing figure of
-the partition ports lay inside the revised budgets. The
+the partition ports lay inside the revised budgets (the top's sign-off
+also failed port skew and the transition at `u_forest1`'s `rst_n`). The
 partition rebuilt since with capped SRAM leads gives `SIGNOFF PASS` (setup
 +8.0 ps, hold +9.8 ps, [runs/forest-route-8](runs/forest-route-8.rst)) and
 passes its own clock report; its figures are the partition's rows in
