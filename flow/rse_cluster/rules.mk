@@ -197,8 +197,10 @@ $(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
 # Slew, capacitance, setup and hold are repaired on the routed database with
 # its extracted parasitics, and only the nets that changed, with their
 # neighbours, are routed again. The clock edits come first: far registers of
-# slow leaves get a buffer of their own and late port-register leaves lose
-# trim buffers (eco_clock.tcl). The stage's database is the top's final
+# slow leaves get a buffer of their own (eco_clock.tcl); once those are
+# estimated, late port registers are brought back, each partition's clock
+# chain is trimmed on the extracted tree, and slow partition inputs are
+# isolated from their drivers' other loads (eco_late.tcl). The stage's database is the top's final
 # result. The settings stay out of config.mk, whose content stamps every
 # stage from the clock tree on.
 CLUSTER_FINAL := 7_eco
@@ -210,13 +212,17 @@ CLUSTER_ECO_SETTINGS := \
   ECO_BUFFERED_PORTS="scan_out*" \
   ECO_PORT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_EDIT_TCL=flow/rse_cluster/eco_clock.tcl \
+  ECO_LATE_EDIT_TCL=flow/rse_cluster/eco_late.tcl \
   ECO_CLOCK_SLEW=60 \
   ECO_CLOCK_NEAR=15 \
   ECO_PORT_LATE=40 \
+  ECO_OUTPUT_REACH=20 \
+  ECO_OUTPUT_BUFFER=BUFx4_ASAP7_75t_R \
   ECO_ROUTE_ITERATIONS=10
 
 $(CLUSTER_STAMPS)/eco: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl \
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl flow/rse_cluster/eco_late.tcl \
+	  flow/rse_cluster/clock_tree.tcl flow/common/block_ports.tcl \
 	  --text '$(CLUSTER_ECO_SETTINGS)'
 
 $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco

@@ -1,0 +1,441 @@
+# The top's late ECO edits. The ECO stage sources them once the first edits
+# (eco_clock.tcl) are in and every net that those edits made or changed is
+# estimated from placement, the routed nets keeping their extracted
+# parasitics. So each edit here reads the clock as the routed database and
+# the first edits leave it: rc1 of release 1.1 measured its port registers
+# before the split branches of eco_clock.tcl had any wire, and two of them,
+# on branches fed from 91 and 117 um away, came 77.6 and 75.1 ps after the
+# clock's mean once routed (73.4 and 70.3 ps at sign-off, against 44.4).
+
+source $::env(COMMON_FLOW)/block_ports.tcl
+
+# placement estimate of nets that an edit here made or changed
+proc eco_late_estimate { nets } {
+  foreach net $nets {
+    if { $net eq "NULL" } { continue }
+    set iterms [$net getITerms]
+    if { ![llength $iterms] } { continue }
+    set iterm [lindex $iterms 0]
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if { $pin eq "NULL" } {
+      utl::error FLW 907 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    est::estimate_parasitic_net [$pin net]
+  }
+}
+
+proc eco_clock_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# each port register's lateness against the mean of its clock's registers
+# in each scene, as a dict of register name to a dict of scene to ps; the
+# means go to ::eco_port_means, by register
+proc eco_port_lateness { } {
+  global port_registers
+  set result [dict create]
+  set ::eco_port_means [dict create]
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set scenes [sta::scenes]
+  dict for { clock pins } $latencies {
+    set means [dict create]
+    foreach scene $scenes {
+      set times {}
+      dict for { pin corners } $pins {
+        lappend times [sta::time_sta_ui [dict get $corners $scene]]
+      }
+      dict set means $scene [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
+    }
+    dict for { pin corners } $pins {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if { $inst eq "NULL" || ![dict exists $port_registers [$inst getName]] } { continue }
+      dict set result [$inst getName] [dict map { scene time } $corners {
+        expr { [sta::time_sta_ui $time] - [dict get $means $scene] } }]
+      dict set ::eco_port_means [$inst getName] $means
+    }
+  }
+  return $result
+}
+
+proc eco_worst { lateness } {
+  tcl::mathfunc::max {*}[dict values $lateness]
+}
+
+# Split branches that hold late port registers
+# A split buffer of eco_clock.tcl whose registers include a port register
+# more than ECO_PORT_LATE ps after the mean in some scene takes its input
+# one buffer further up the tree, never above a clock gate, and again while
+# one is still late, up to three times. Each step starts the branch one
+# buffer's delay earlier and keeps its gate.
+set block [ord::get_db_block]
+set lifted 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set lateness [eco_port_lateness]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match eco_clock_split_* [$inst getName]] } { continue }
+    set late 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      set name [[$iterm getInst] getName]
+      if { [dict exists $lateness $name] && [eco_worst [dict get $lateness $name]] > $::env(ECO_PORT_LATE) } {
+        set late [expr { max($late, [eco_worst [dict get $lateness $name]]) }]
+      }
+    }
+    if { !$late } { continue }
+    set source [[$inst findITerm A] getNet]
+    set above [eco_clock_driver $source]
+    if { $above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]] } { continue }
+    set upper [[$above findITerm A] getNet]
+    if { $upper eq "NULL" } { continue }
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $upper
+    eco_late_estimate [list $source $upper]
+    utl::info FLW 908 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
+      [$inst getName] $late [$upper getName] [$source getName]]
+    incr moved
+    incr lifted
+  }
+  if { !$moved } { break }
+}
+utl::info FLW 908 "$lifted split-branch inputs moved up the tree"
+
+# Leaf drivers of late port registers
+# Sign-off holds each port register within 5% of the period of the mean
+# arrival of all the clock's registers, at every corner. The leaf trim of the clock-tree
+# stage works from placement-estimated wires, and on the routed database of
+# cluster-route-6 the 431 registers of u_doc_input's two input stages, behind
+# their clock gates and a trim buffer each, came 53.7 to 65.5 ps after that
+# mean (64.9 ps at FF). A leaf driver of port registers more than
+# ECO_PORT_LATE ps late in some scene loses trim buffers above its registers
+# until they are expected within it, and the tree cells above them that clock
+# only such registers, up to their clock gate, take the SLVT cell of their
+# own footprint, which needs no new wire.
+set scenes [sta::scenes]
+set slow_scene [lindex $scenes 0]
+# each scene's lateness of a leaf driver's port registers, and the ratio of
+# each scene's mean arrival to the slow one's, which scales a stage's delay
+set late_drivers [dict create]
+set ratios [dict create]
+dict for { register late } [eco_port_lateness] {
+  if { [eco_worst $late] <= $::env(ECO_PORT_LATE) } { continue }
+  set means [dict get $::eco_port_means $register]
+  set inst [$block findInst $register]
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if { ![$iterm isOutputSignal] } { continue }
+    set name [[$iterm getInst] getName]
+    if { [dict exists $late_drivers $name] } {
+      dict for { scene value } [dict get $late_drivers $name] {
+        dict set late $scene [expr { max($value, [dict get $late $scene]) }]
+      }
+    }
+    dict set late_drivers $name $late
+    foreach scene $scenes {
+      dict set ratios $name $scene [expr { [dict get $means $scene] / [dict get $means $slow_scene] }]
+    }
+  }
+}
+
+# The trim buffers (clock_delay_*) from a leaf driver up, each alone on the
+# net above the next, are taken out from the top down while the registers
+# would still be late in some scene. A stage counts its delay at the slow
+# corner, up to the next stage's input or the registers' mean clock arrival,
+# scaled to each scene.
+set bypassed 0
+set swapped 0
+set leaf_drivers {}
+dict for { name late } $late_drivers {
+  set driver [$block findInst $name]
+  set registers [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {
+    expr { [eco_clock_register_pin $iterm] ? $iterm : [continue] } }]
+  set register_arrival [expr { [tcl::mathop::+ {*}[lmap iterm $registers {
+    cluster_pin_arrival [$iterm getInst] CLK }]] / [llength $registers] }]
+  set chain {}
+  set cell $driver
+  set next_arrival $register_arrival
+  while { $cell ne "" && [string match clock_delay_* [$cell getName]] } {
+    set cell_arrival [cluster_pin_arrival $cell A]
+    set chain [linsert $chain 0 [list $cell [expr { $next_arrival - $cell_arrival }]]]
+    set next_arrival $cell_arrival
+    set above [eco_clock_driver [[$cell findITerm A] getNet]]
+    if { $above eq "" || [llength [[[$cell findITerm A] getNet] getITerms]] != 2 } { break }
+    set cell $above
+  }
+  set removed 0.0
+  foreach stage $chain {
+    lassign $stage cell delay
+    set worst -1e9
+    foreach scene $scenes {
+      set worst [expr { max($worst, [dict get $late $scene] - $removed * [dict get $ratios $name $scene]) }]
+    }
+    if { $worst <= $::env(ECO_PORT_LATE) } { break }
+    set upstream [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    [$cell findITerm A] disconnect
+    [$cell findITerm Y] disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $upstream
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    set removed [expr { $removed + $delay }]
+    incr bypassed
+  }
+  lappend leaf_drivers [eco_clock_driver [[lindex $registers 0] getNet]]
+  utl::info FLW 894 [format "%s: port registers up to %.1f ps late at %s, %.1f ps of trim buffers taken out" \
+    $name [dict get $late $slow_scene] $slow_scene $removed]
+}
+
+# registers in the clock fan-out of a tree cell
+proc eco_clock_cone { inst } {
+  set registers {}
+  set output [$inst findITerm [expr { [string match ICG* [[$inst getMaster] getName]] ? "GCLK" : "Y" }]]
+  if { $output eq "NULL" || [$output getNet] eq "NULL" } { return {} }
+  foreach iterm [[$output getNet] getITerms] {
+    if { ![$iterm isInputSignal] } { continue }
+    if { [eco_clock_register_pin $iterm] } {
+      lappend registers [[$iterm getInst] getName]
+    } else {
+      lappend registers {*}[eco_clock_cone [$iterm getInst]]
+    }
+  }
+  return $registers
+}
+
+# Each late leaf driver, and every tree cell above it up to and with its clock
+# gate whose registers are all late port registers, takes the SLVT cell of
+# its footprint.
+set late_registers [dict create]
+foreach driver $leaf_drivers {
+  foreach name [eco_clock_cone $driver] { dict set late_registers $name 1 }
+}
+set faster [dict create]
+foreach driver $leaf_drivers {
+  set cell $driver
+  while { $cell ne "" } {
+    set all_late 1
+    foreach name [eco_clock_cone $cell] {
+      if { ![dict exists $late_registers $name] } { set all_late 0 ; break }
+    }
+    if { !$all_late } { break }
+    dict set faster [$cell getName] $cell
+    if { [string match ICG* [[$cell getMaster] getName]] } { break }
+    set input [$cell findITerm A]
+    set cell ""
+    if { $input ne "NULL" && [$input getNet] ne "NULL" } {
+      foreach iterm [[$input getNet] getITerms] {
+        if { [$iterm isOutputSignal] } { set cell [$iterm getInst] }
+      }
+    }
+  }
+}
+dict for { name cell } $faster {
+  set fast [$db findMaster [regsub {_ASAP7_75t_[LR]$} [[$cell getMaster] getName] _ASAP7_75t_SL]]
+  if { $fast ne "NULL" && $fast ne [$cell getMaster] } {
+    $cell swapMaster $fast
+    incr swapped
+  }
+}
+utl::info FLW 894 "[dict size $late_drivers] late leaf drivers of port registers: $bypassed trim buffers taken out, $swapped tree cells to SLVT"
+
+
+# Partition clock offsets on the routed tree
+# The clock-tree stage hangs each partition's clock so that its reference
+# register meets the mean of the top's registers at its ports, with the
+# clock wires estimated on M5. Routed and extracted, long tree wires came
+# slower than that estimate and the partitions' short delay chains did not:
+# in rc1 of release 1.1 the clock reached u_forest1's pin 3 ps earlier
+# against the tree's root, and the feature bus registers at its ports, 330
+# um of tree wire from the root (net11674, clknet_2_1_0_clk), 42 ps later,
+# which left the partition's reference 39.0 ps ahead of them against the
+# window of 30 ps (6_final). Each partition is measured here once more, on
+# the extracted wires, and its delay chain made a buffer longer or shorter
+# while that lowers the larger offset of the two corners, as the clock-tree
+# stage's retrim does.
+set forest_latencies [dict create]
+foreach { corner view } [list WC $::env(FOREST_LIB_SLOW) BC $::env(FOREST_LIB_FAST)] {
+  dict set forest_latencies $corner [block_reference_latency [file rootname $view].reference]
+}
+
+proc eco_forest_offsets { name registers latencies } {
+  set arrivals [block_corner_arrivals $name/clk]
+  set offsets [dict create]
+  foreach corner [dict keys $latencies] {
+    set sum 0.0
+    foreach register $registers {
+      set sum [expr { $sum + [dict get [block_corner_arrivals [$register getName]/CLK] $corner] }]
+    }
+    dict set offsets $corner [expr { [dict get $arrivals $corner] + [dict get $latencies $corner] \
+      - $sum / [llength $registers] }]
+  }
+  return $offsets
+}
+
+proc eco_offset_cost { offsets } {
+  tcl::mathfunc::max {*}[lmap value [dict values $offsets] { expr { abs($value) } }]
+}
+
+proc eco_format_offsets { offsets } {
+  join [lmap { corner value } $offsets { format "%s %+.1f" $corner $value }] ", "
+}
+
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
+  set name [$inst getName]
+  set registers [block_port_registers $name]
+  if { ![llength $registers] } { utl::error FLW 909 "no port registers found for $name" }
+  set start [eco_forest_offsets $name $registers $forest_latencies]
+  set cost [eco_offset_cost $start]
+  set moves 0
+  for { set round 0 } { $round < 4 } { incr round } {
+    set pin_net [[$inst findITerm clk] getNet]
+    set last [eco_clock_driver $pin_net]
+    set box [$last getBBox]
+    set added [cluster_insert_delay $pin_net [$box xMax] [$box yMin]]
+    eco_late_estimate [list $pin_net [[$added findITerm Y] getNet]]
+    set longer [eco_offset_cost [eco_forest_offsets $name $registers $forest_latencies]]
+    if { $longer < $cost - 0.5 } {
+      set cost $longer
+      incr moves
+      continue
+    }
+    cluster_remove_delay $added
+    eco_late_estimate [list $pin_net]
+    if { $moves > 0 || ![string match clock_delay_* [$last getName]] } { break }
+    set input [[$last findITerm A] getNet]
+    cluster_remove_delay $last
+    eco_late_estimate [list $input]
+    set shorter [eco_offset_cost [eco_forest_offsets $name $registers $forest_latencies]]
+    if { $shorter < $cost - 0.5 } {
+      set cost $shorter
+      incr moves -1
+      continue
+    }
+    set previous [eco_clock_driver [[$inst findITerm clk] getNet]]
+    set box [$previous getBBox]
+    set added [cluster_insert_delay [[$inst findITerm clk] getNet] [$box xMax] [$box yMin]]
+    eco_late_estimate [list [[$added findITerm A] getNet] [[$added findITerm Y] getNet]]
+    break
+  }
+  utl::info FLW 910 [format "%s: offsets %s, %+d delay buffers, now %s" $name \
+    [eco_format_offsets $start] $moves \
+    [eco_format_offsets [eco_forest_offsets $name $registers $forest_latencies]]]
+}
+
+# Partition outputs with a far load
+# The partition is signed off with set_load 8 fF on every output, and rc1 of
+# release 1.1 put up to 21.0 fF on 35 of its 124 outputs in the routed top
+# (score_data into u_cascade/score_q, 20.2 fF of it wire). Each partition
+# output whose net reaches more than ECO_OUTPUT_REACH um (the half perimeter
+# of its pins) gets an ECO_OUTPUT_BUFFER beside the pin, just outside the
+# partition on the pin's edge, which drives the net's loads; the pin then
+# sees the buffer's input and a few um of wire.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr { $::env(ECO_OUTPUT_REACH) * $dbu }]
+set output_master [$db findMaster $::env(ECO_OUTPUT_BUFFER)]
+if { $output_master eq "NULL" } { utl::error FLW 912 "no cell $::env(ECO_OUTPUT_BUFFER)" }
+set output_buffers 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+    set xs {}
+    set ys {}
+    foreach pin [$net getITerms] {
+      lassign [$pin getAvgXY] found x y
+      if { $found } { lappend xs $x ; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_box [$bterm getBBox]
+      lappend xs [$pin_box xMin]
+      lappend ys [$pin_box yMin]
+    }
+    set span [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+    if { $span <= $reach } { continue }
+    lassign [$iterm getAvgXY] found px py
+    set gap [expr { 2 * $dbu }]
+    set edges [list \
+      [list [expr { $px - [$box xMin] }] [expr { [$box xMin] - $gap - [$output_master getWidth] }] $py] \
+      [list [expr { [$box xMax] - $px }] [expr { [$box xMax] + $gap }] $py] \
+      [list [expr { $py - [$box yMin] }] $px [expr { [$box yMin] - $gap - [$output_master getHeight] }]] \
+      [list [expr { [$box yMax] - $py }] $px [expr { [$box yMax] + $gap }]]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+    set buffer [odb::dbInst_create $block $output_master eco_output_buffer_$output_buffers]
+    set stub [odb::dbNet_create $block eco_output_net_$output_buffers]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    eco_late_estimate [list $stub $net]
+    incr output_buffers
+  }
+}
+utl::info FLW 912 "$output_buffers partition outputs reaching beyond $::env(ECO_OUTPUT_REACH) um buffered beside their pins"
+
+# Partition inputs with a slow edge
+# The partition's views hold each input to the transition of its sign-off
+# (63.9 ps at SS). In rc1 of release 1.1 the reset copy's register drove its
+# inverter to u_forest1/rst_n and, on the same net, its next scan register
+# far away: 269.5 ps at the inverter's input and 68.6 ps at the pin, which
+# the resizer does not see from the inverter's output. A partition input
+# above the limit less ECO_SLEW_MARGIN percent, driven by an inverter or
+# buffer whose input net has other loads, gets a buffer for those loads
+# beside the driver, so that the driver's input sees only short wires.
+set channel [open $::env(FOREST_LIB_SLOW)]
+set limits [lsort -unique [regexp -all -inline {max_transition : [0-9.]+} [read $channel]]]
+close $channel
+if { [llength $limits] != 1 } {
+  utl::error FLW 911 "expected one input transition limit in $::env(FOREST_LIB_SLOW), found: $limits"
+}
+set input_limit [expr { [lindex [lindex $limits 0] 2] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+set isolated 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } { continue }
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    set slew [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]
+    if { $slew <= $input_limit } { continue }
+    set driver [eco_clock_driver $net]
+    if { $driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
+      utl::warn FLW 911 [format "%s/%s: %.1f ps, not driven by an inverter or buffer" \
+        [$inst getName] [[$iterm getMTerm] getName] $slew]
+      continue
+    }
+    set input_net [[$driver findITerm A] getNet]
+    set others [lmap load [$input_net getITerms] {
+      expr { [$load isInputSignal] && [$load getInst] ne $driver ? $load : [continue] } }]
+    if { ![llength $others] } {
+      utl::warn FLW 911 [format "%s/%s: %.1f ps, its driver's input net has no other load" \
+        [$inst getName] [[$iterm getMTerm] getName] $slew]
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CLUSTER_PORT_BUFFER)] eco_input_isolation_$isolated]
+    set branch [odb::dbNet_create $block eco_input_isolation_net_$isolated]
+    foreach load $others {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $input_net
+    [$buffer findITerm Y] connect $branch
+    set box [$driver getBBox]
+    $buffer setLocation [$box xMax] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    eco_late_estimate [list $input_net $branch $net]
+    incr isolated
+    utl::info FLW 911 [format "%s/%s: %.1f ps, %d other loads of %s behind %s, now %.1f ps" \
+      [$inst getName] [[$iterm getMTerm] getName] $slew [llength $others] [$input_net getName] \
+      [$buffer getName] [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]]
+  }
+}
+utl::info FLW 911 "$isolated partition inputs isolated from their drivers' other loads"
