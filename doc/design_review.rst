@@ -495,7 +495,9 @@ Findings of the first release 1.1 run
 
 The first ``make signoff`` of release 1.1's flow from a clean checkout
 (release-1.1-rc1 in the run records) and the reading of its results gave R1
-to R4.
+to R4; the builds after it gave R5 and R6, and tracing rc1's clock tree and
+nets from its clock-tree database to its final one gave R7 to R9. Row
+numbers here are this section's own.
 
 .. list-table::
    :header-rows: 1
@@ -577,8 +579,55 @@ to R4.
        ``u_forest3`` (``u_forest2`` at most 4.48 fF), mostly ``score_data``
        into ``u_cascade/score_q``, whose wire alone reaches 20.2 fF.
      - medium
-     - Open. The top is to put a buffer beside each partition output, or
-       the partition is to be signed off into the load that the top
-       measures; flat timing of both netlists with both SPEFs already times
-       the real load.
-     - ``make cluster-loads`` (new), on release-1.1-rc1's final stage
+     - The top's ECO stage reads the routed nets: each partition output
+       whose net spans more than 20 um (half perimeter of its pins) gets a
+       BUFx4 just outside the partition beside the pin, which drives the
+       net's loads (``eco_late.tcl``). On rc1's final database it buffered
+       92 of the 124 outputs.
+     - ``make cluster-loads`` (new), on release-1.1-rc1's final stage;
+       cluster-eco-4 (the ECO stage on that database) and release 1.1's
+       ``make signoff`` for the fix
+   * - R7
+     - Routed, ``u_forest1``'s reference register came 39.0 ps (SS) and
+       38.5 ps (FF) ahead of the top's registers at its ports, where the
+       clock-tree stage had put it at +2.2 and -2.9 ps (release-1.1-rc1).
+       Traced stage by stage, the partition's pin and its delay chain kept
+       their delays against the tree's root; the feature bus registers at
+       its ports came 42 ps later, in the two long tree wires between the
+       root and their clock gate (``clknet_2_1_0_clk`` and ``net11674``,
+       163 and 169 um, mostly M5): extracted, such a wire has about 12% more
+       resistance and 12% more capacitance than the M5 estimate, two thirds
+       of it coupling. A tree whose partition tap is all cells and whose
+       register branch is all wire moves apart once routed.
+     - high
+     - The ECO stage measures each partition again on the extracted tree
+       and makes its delay chain a buffer longer or shorter while that
+       lowers the larger offset of the two corners, before timing repair.
+       On rc1's final database: ``u_forest1`` to +5.4/-12.8 ps (two
+       buffers), ``u_forest0`` from -14.3/-19.5 to +2.9/-9.3 ps (one).
+     - cluster-eco-4; release 1.1's ``make clock-report-cluster``
+   * - R8
+     - Sign-off failed the top's port skew at two ``u_doc_input`` FIFO
+       registers (73.4 ps against 44.4 ps, rc1). Both sat on branches that
+       the ECO stage had split off for clock slew, fed 91 and 117 um away,
+       and the stage measured port registers before those new branches had
+       any wire, so they read as inside: 75.0 and 76.3 ps after the clock's
+       mean once estimated.
+     - high
+     - Port registers are measured in the stage's late edits, after the
+       new nets are estimated; a split branch that holds a late port
+       register takes its input from one tree buffer higher, never above
+       its clock gate, until inside ``ECO_PORT_LATE`` (40 ps).
+     - cluster-eco-4 (both registers inside 40 ps before repair); release
+       1.1's sign-off for the port skew
+   * - R9
+     - Sign-off failed the transition at ``u_forest1/rst_n`` (68.6 ps
+       against the view's 63.8 ps, rc1). The reset copy's register drove its
+       inverter and, on the same net, its next scan register far away, so
+       the inverter's input rose in 269.5 ps; the resizer judges the
+       inverter's output only.
+     - medium
+     - A partition input above its limit less 10%, driven by an inverter or
+       buffer whose input net has other loads, gets a buffer for those loads
+       beside the driver in the ECO stage.
+     - cluster-eco-4 (31.5 ps before repair); release 1.1's sign-off

@@ -520,9 +520,34 @@ the difference between the corners by about 9 ps, and the step of 23 ps
 leaves ``u_forest2`` of cluster-cts-3 at -18.4 ps (no further buffer) or
 +18.8 ps (one more). A finer delay step would centre it closer. The window
 is checked again on the routed, extracted top by the own clock report at SS
-and FF, and the budgets themselves by flat timing. The build has no later
-step that moves a partition's clock, so a routed offset outside the window
-is a failed run.
+and FF, and the budgets themselves by flat timing.
+
+Routed, the window moved. In release-1.1-rc1 ``u_forest1`` left the tree
+stage at +2.2 ps (SS) and -2.9 ps (FF) and the routed top at -39.0 and
+-38.5 ps. Traced buffer by buffer from the clock port, the partition's pin
+kept its delay against the root (its tap and delay chain are cells a few
+um apart), while the feature bus registers at its ports came 42 ps later,
+in two tree wires of 163 and 169 um between the root and their clock gate,
+which extract with about 12% more resistance and 12% more capacitance than
+the M5 estimate. A tap of cells and a register branch of long wires move
+apart once routed, and by how much depends on the route. The top's ECO
+stage therefore measures each partition once more on the extracted tree,
+before timing repair, and trims its delay chain as the tree stage does
+(one buffer longer or shorter while the larger offset of the two corners
+falls). On rc1's final database (cluster-eco-4), in ps:
+
+=============  ==========  ==========  ==========  ==========
+Instance       SS, routed  FF, routed  SS, ECO     FF, ECO
+=============  ==========  ==========  ==========  ==========
+``u_forest0``  -14.3       -19.5       +2.9        -9.3
+``u_forest1``  -39.0       -38.5       +5.4        -12.8
+``u_forest2``  +1.7        +15.4       +2.0        +15.6
+``u_forest3``  +6.2        +17.7       +6.3        +17.7
+=============  ==========  ==========  ==========  ==========
+
+The ECO columns are the stage's estimate after its edits, before its
+routing; the own clock report on the final database is the figure that
+counts.
 
 Derivation from the top floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -18,7 +18,7 @@ proc eco_late_estimate { nets } {
     set iterm [lindex $iterms 0]
     set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     if { $pin eq "NULL" } {
-      utl::error FLW 907 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      utl::error FLW 950 "no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     est::estimate_parasitic_net [$pin net]
   }
@@ -93,14 +93,14 @@ for { set round 0 } { $round < 3 } { incr round } {
     [$inst findITerm A] disconnect
     [$inst findITerm A] connect $upper
     eco_late_estimate [list $source $upper]
-    utl::info FLW 908 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
+    utl::info FLW 951 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
       [$inst getName] $late [$upper getName] [$source getName]]
     incr moved
     incr lifted
   }
   if { !$moved } { break }
 }
-utl::info FLW 908 "$lifted split-branch inputs moved up the tree"
+utl::info FLW 951 "$lifted split-branch inputs moved up the tree"
 
 # Leaf drivers of late port registers
 # Sign-off holds each port register within 5% of the period of the mean
@@ -287,7 +287,7 @@ foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
   set name [$inst getName]
   set registers [block_port_registers $name]
-  if { ![llength $registers] } { utl::error FLW 909 "no port registers found for $name" }
+  if { ![llength $registers] } { utl::error FLW 952 "no port registers found for $name" }
   set start [eco_forest_offsets $name $registers $forest_latencies]
   set cost [eco_offset_cost $start]
   set moves 0
@@ -321,7 +321,7 @@ foreach inst [$block getInsts] {
     eco_late_estimate [list [[$added findITerm A] getNet] [[$added findITerm Y] getNet]]
     break
   }
-  utl::info FLW 910 [format "%s: offsets %s, %+d delay buffers, now %s" $name \
+  utl::info FLW 953 [format "%s: offsets %s, %+d delay buffers, now %s" $name \
     [eco_format_offsets $start] $moves \
     [eco_format_offsets [eco_forest_offsets $name $registers $forest_latencies]]]
 }
@@ -337,7 +337,7 @@ foreach inst [$block getInsts] {
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr { $::env(ECO_OUTPUT_REACH) * $dbu }]
 set output_master [$db findMaster $::env(ECO_OUTPUT_BUFFER)]
-if { $output_master eq "NULL" } { utl::error FLW 912 "no cell $::env(ECO_OUTPUT_BUFFER)" }
+if { $output_master eq "NULL" } { utl::error FLW 955 "no cell $::env(ECO_OUTPUT_BUFFER)" }
 set output_buffers 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
@@ -379,7 +379,7 @@ foreach inst [$block getInsts] {
     incr output_buffers
   }
 }
-utl::info FLW 912 "$output_buffers partition outputs reaching beyond $::env(ECO_OUTPUT_REACH) um buffered beside their pins"
+utl::info FLW 955 "$output_buffers partition outputs reaching beyond $::env(ECO_OUTPUT_REACH) um buffered beside their pins"
 
 # Partition inputs with a slow edge
 # The partition's views hold each input to the transition of its sign-off
@@ -394,7 +394,7 @@ set channel [open $::env(FOREST_LIB_SLOW)]
 set limits [lsort -unique [regexp -all -inline {max_transition : [0-9.]+} [read $channel]]]
 close $channel
 if { [llength $limits] != 1 } {
-  utl::error FLW 911 "expected one input transition limit in $::env(FOREST_LIB_SLOW), found: $limits"
+  utl::error FLW 954 "expected one input transition limit in $::env(FOREST_LIB_SLOW), found: $limits"
 }
 set input_limit [expr { [lindex [lindex $limits 0] 2] * (1 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
 set isolated 0
@@ -408,7 +408,7 @@ foreach inst [$block getInsts] {
     if { $slew <= $input_limit } { continue }
     set driver [eco_clock_driver $net]
     if { $driver eq "" || ![regexp {^(INV|BUF)} [[$driver getMaster] getName]] } {
-      utl::warn FLW 911 [format "%s/%s: %.1f ps, not driven by an inverter or buffer" \
+      utl::warn FLW 954 [format "%s/%s: %.1f ps, not driven by an inverter or buffer" \
         [$inst getName] [[$iterm getMTerm] getName] $slew]
       continue
     }
@@ -416,7 +416,7 @@ foreach inst [$block getInsts] {
     set others [lmap load [$input_net getITerms] {
       expr { [$load isInputSignal] && [$load getInst] ne $driver ? $load : [continue] } }]
     if { ![llength $others] } {
-      utl::warn FLW 911 [format "%s/%s: %.1f ps, its driver's input net has no other load" \
+      utl::warn FLW 954 [format "%s/%s: %.1f ps, its driver's input net has no other load" \
         [$inst getName] [[$iterm getMTerm] getName] $slew]
       continue
     }
@@ -433,9 +433,9 @@ foreach inst [$block getInsts] {
     $buffer setPlacementStatus PLACED
     eco_late_estimate [list $input_net $branch $net]
     incr isolated
-    utl::info FLW 911 [format "%s/%s: %.1f ps, %d other loads of %s behind %s, now %.1f ps" \
+    utl::info FLW 954 [format "%s/%s: %.1f ps, %d other loads of %s behind %s, now %.1f ps" \
       [$inst getName] [[$iterm getMTerm] getName] $slew [llength $others] [$input_net getName] \
       [$buffer getName] [expr { max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) }]]
   }
 }
-utl::info FLW 911 "$isolated partition inputs isolated from their drivers' other loads"
+utl::info FLW 954 "$isolated partition inputs isolated from their drivers' other loads"
