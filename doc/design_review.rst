@@ -496,7 +496,8 @@ Findings of the first release 1.1 run
 The first ``make signoff`` of release 1.1's flow from a clean checkout
 (release-1.1-rc1 in the run records) and the reading of its results gave R1
 to R4; the builds after it gave R5 and R6, and tracing rc1's clock tree and
-nets from its clock-tree database to its final one gave R7 to R9. Row
+nets from its clock-tree database to its final one gave R7 to R10, and the
+ECO stage's first trial on rc1's final database R11. Row
 numbers here are this section's own.
 
 .. list-table::
@@ -631,3 +632,32 @@ numbers here are this section's own.
        buffer whose input net has other loads, gets a buffer for those loads
        beside the driver in the ECO stage.
      - cluster-eco-4 (31.5 ps before repair); release 1.1's sign-off
+   * - R10
+     - rc1's top missed setup by 22.9 ps at three ``u_bm25`` registers fed
+       from ``u_param_sync``, and its ECO stage's timing repair could not
+       close it. Traced, ``u_param_sync``'s registers (behind a clock gate
+       and two trim buffers, on the same long tree wires as R7) came 38 ps
+       later than at the tree stage, and ``u_bm25``'s, on the register
+       tree's delay chain, 22 ps earlier: 82 ps of skew where the tree stage
+       had 23.
+     - high
+     - The ECO stage's late edits take up setup misses on the extracted
+       tree: a capture leaf gets delay buffers where the paths that it
+       launches leave room, and otherwise the leaf launching the worst path
+       into it loses its last trim buffer where the paths that it captures
+       keep 40 ps plus that buffer's delay; three rounds, never on leaves of
+       the chip's port registers or of the registers at the partitions'
+       ports. On rc1's final database three trim buffers came out of
+       ``u_param_sync``'s leaves and worst setup went from -23.1 to +0.1 ps
+       before repair.
+     - cluster-eco-4; release 1.1's sign-off
+   * - R11
+     - The ECO stage tells new cells from kept ones by name. A delay buffer
+       that its late edits made took the name of one that they had taken
+       out (``clock_delay_258``), was locked where it was put, over a tap
+       cell, and legalisation stopped (DPL-0033), on the first trial of
+       cluster-eco-4.
+     - medium
+     - New delay buffers in the ECO stage are numbered above every
+       ``clock_delay_`` name that the routed database had.
+     - cluster-eco-4

@@ -9,6 +9,17 @@
 
 source $::env(COMMON_FLOW)/block_ports.tcl
 
+# New delay buffers take numbers above every clock_delay_ name that the
+# routed database had, since the stage tells new cells from kept ones by
+# name: a new buffer given the name of one taken out here was locked where
+# it was put, over a tap cell, and legalisation stopped (DPL-0033).
+set ::cluster_delay_count 0
+foreach name [array names start_master] {
+  if { [regexp {^clock_delay_([0-9]+)$} $name -> index] && $index > $::cluster_delay_count } {
+    set ::cluster_delay_count $index
+  }
+}
+
 # placement estimate of nets that an edit here made or changed
 proc eco_late_estimate { nets } {
   foreach net $nets {
@@ -325,6 +336,127 @@ foreach inst [$block getInsts] {
     [eco_format_offsets $start] $moves \
     [eco_format_offsets [eco_forest_offsets $name $registers $forest_latencies]]]
 }
+
+# Setup misses from the routed tree
+# The same long tree wires put the clock gates' branches later against the
+# register tree's delay chain once routed: in rc1 of release 1.1,
+# u_param_sync's registers (behind a clock gate and two trim buffers) came
+# 38 ps later than at the tree stage and u_bm25's 22 ps earlier, and the
+# three setup misses between them (-23.1 ps) were beyond timing repair.
+# Each leaf whose registers capture a miss gets delay buffers after its
+# driver, one for each ECO_SKEW_STEP ps of the miss, as many as every path
+# that its registers launch allows with ECO_SKEW_MARGIN ps to spare, as the
+# tree stage's useful skew does. Where that leaves no room, the leaf that
+# launches the worst path into it loses its last trim buffer, if every path
+# that its registers capture keeps ECO_SKEW_MARGIN ps plus that buffer's
+# delay, in up to three rounds. Leaves of the chip's port registers and of
+# the registers at the partitions' ports keep their arrival, which the port
+# skew and the partition offsets above depend on.
+set kept_registers $port_registers
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "rse_forest" } { continue }
+  foreach register [block_port_registers [$inst getName]] { dict set kept_registers [$register getName] 1 }
+}
+proc eco_leaf_members { net } {
+  lmap iterm [$net getITerms] {
+    expr { [$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue] }
+  }
+}
+proc eco_leaf_kept { members } {
+  foreach inst $members {
+    if { [dict exists $::kept_registers [$inst getName]] } { return 1 }
+  }
+  return 0
+}
+proc eco_capture_slack { members } {
+  set slack 1e9
+  foreach inst $members {
+    foreach pin {D SI} { set slack [expr { min($slack, [cluster_slack [$inst getName]/$pin]) }] }
+  }
+  return $slack
+}
+proc eco_launch_slack { members } {
+  set slack 1e9
+  foreach inst $members { set slack [expr { min($slack, [cluster_slack [$inst getName]/QN]) }] }
+  return $slack
+}
+set step $::env(ECO_SKEW_STEP)
+set margin $::env(ECO_SKEW_MARGIN)
+set delayed 0
+set advanced 0
+# three rounds, each on the misses that the last one left
+for { set round 0 } { $round < 3 } { incr round } {
+  set edits [expr { $delayed + $advanced }]
+  set miss_leaves [dict create]
+  foreach inst [$block getInsts] {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [cluster_clock_port $inst] ne "clk" } { continue }
+    if { min([cluster_slack [$inst getName]/D], [cluster_slack [$inst getName]/SI]) < 0 } {
+      dict set miss_leaves [[[$inst findITerm CLK] getNet] getName] 1
+    }
+  }
+  foreach net_name [dict keys $miss_leaves] {
+    set net [$block findNet $net_name]
+    if { $net eq "NULL" } { continue }
+    set members [eco_leaf_members $net]
+    set capture [eco_capture_slack $members]
+    if { $capture >= 0 } { continue }
+    if { ![eco_leaf_kept $members] } {
+      set stages [expr { min(int(ceil(-$capture / double($step))), \
+        int(floor(([eco_launch_slack $members] - $margin) / double($step)))) }]
+      if { $stages > 0 } {
+        set driver_box [[[cluster_driver $net] getInst] getBBox]
+        set leaf $net
+        for { set stage 0 } { $stage < $stages } { incr stage } {
+          set buffer [cluster_insert_delay $leaf [$driver_box xMax] [$driver_box yMin]]
+          eco_late_estimate [list $leaf [[$buffer findITerm Y] getNet]]
+          set leaf [[$buffer findITerm Y] getNet]
+        }
+        incr delayed
+        utl::info FLW 956 [format "%s: capture %.1f ps, %d delay buffers, now %.1f ps" \
+          $net_name $capture $stages [eco_capture_slack $members]]
+        continue
+      }
+    }
+    # the worst path's launching leaf
+    set worst ""
+    foreach inst $members {
+      foreach pin {D SI} {
+        if { [cluster_slack [$inst getName]/$pin] == $capture } { set worst [$inst getName]/$pin }
+      }
+    }
+    set path [find_timing_paths -to [get_pins $worst] -path_delay max -group_path_count 1]
+    set start [sta::sta_to_db_inst [[get_property $path startpoint] instance]]
+    if { $start eq "NULL" || ![string match SDFH* [[$start getMaster] getName]] } {
+      utl::warn FLW 956 "$net_name: capture [format %.1f $capture] ps, no room to delay it and no register launches its worst path"
+      continue
+    }
+    set launch_net [[$start findITerm CLK] getNet]
+    set launch_members [eco_leaf_members $launch_net]
+    set trim [[cluster_driver $launch_net] getInst]
+    set input [[$trim findITerm A] getNet]
+    if { [eco_leaf_kept $launch_members] || ![string match clock_delay_* [$trim getName]] } {
+      utl::warn FLW 956 [format "%s: capture %.1f ps, no room to delay it, and %s has no trim buffer to take out or clocks kept registers" \
+        $net_name $capture [$launch_net getName]]
+      continue
+    }
+    set trim_delay [expr { [cluster_pin_arrival $start CLK] - [cluster_pin_arrival $trim A] }]
+    set room [eco_capture_slack $launch_members]
+    if { $room < $margin + $trim_delay } {
+      utl::warn FLW 956 [format "%s: capture %.1f ps, no room to delay it; %s captures at %.1f ps, short of %.1f ps to take out %s" \
+        $net_name $capture [$launch_net getName] $room [expr { $margin + $trim_delay }] [$trim getName]]
+      continue
+    }
+    set trim_name [$trim getName]
+    set launch_name [$launch_net getName]
+    cluster_remove_delay $trim
+    eco_late_estimate [list $input]
+    incr advanced
+    utl::info FLW 956 [format "%s: capture %.1f ps, %s taken out ahead of %s (%.1f ps), now %.1f ps" \
+      $net_name $capture $trim_name $launch_name $trim_delay [eco_capture_slack $members]]
+  }
+  if { $delayed + $advanced == $edits } { break }
+}
+utl::info FLW 956 "setup: $delayed capture leaves delayed, $advanced launch leaves advanced"
 
 # Partition outputs with a far load
 # The partition is signed off with set_load 8 fF on every output, and rc1 of
