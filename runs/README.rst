@@ -406,3 +406,14 @@ will be needed.
      - 0 router markers
      - not recorded
      - 106,010 um2 die
+   * - `cluster-eco-4 <cluster-eco-4.rst>`_
+     - e66ee28 (rc1's databases), 80f4ba4 (ECO stage)
+     - rse_cluster
+     - rc1's clock traced from tree stage to route; the ECO stage's late edits and repair on rc1's final database, not routed
+     - -23.1 before the edits, +0.1 after them, +9.4 after repair (flow)
+     - not recorded
+     - +10.0 after repair (flow)
+     - 0 (rc1)
+     - not routed
+     - 1,153 added by the ECO stage
+     - 106,010 um2 die

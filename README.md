@@ -51,9 +51,19 @@ passes its own clock report; its figures are the partition's rows in
 [runs/signoff.csv](runs/signoff.csv). The top has been taken to global
 route on it (setup +2.2 ps, no overflow, partition offsets within 20.2 ps,
 [runs/cluster-cts-4](runs/cluster-cts-4.rst)), not further, so neither
-level of release 1.1 is signed off. The top loads partition outputs with up
-to 21.0 fF against the 8 fF that the partition is signed off into
-(`make cluster-loads`, open). signoff/pending is empty.
+level of release 1.1 is signed off. Traced on rc1's databases, the routed
+drift came from long tree wires that extract slower than the tree stage's
+estimate, and the same wires caused its setup misses
+([runs/cluster-eco-4](runs/cluster-eco-4.rst)). The top's ECO stage now
+reads the routed clock before timing repair: it trims each partition's clock
+chain on the extracted tree, brings late port registers back, takes up
+setup misses by leaf delay or by taking out a launching leaf's trim buffer,
+buffers partition outputs that reach beyond 20 um (rc1 loaded them with up
+to 21.0 fF against the partition's 8 fF) and isolates slow partition inputs.
+On rc1's final database that stage's edits and repair passed legalisation
+at setup +9.4 ps and hold +10.0 ps in the flow's constraints; its routing
+was not finished, so no sign-off figure stands for it yet.
+signoff/pending is empty.
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
@@ -126,6 +136,6 @@ while the top routes.
 | `constraints/` | SDC by level and mode |
 | `flow/` | make rules and Tcl hooks by level and stage |
 | `signoff/` | sign-off configurations, the locked limits and open items |
-| `scripts/` | the project's own checks and layout pictures |
+| `scripts/` | the project's own checks, layout pictures and the clock path trace (`clock_trace.tcl`, used in runs/cluster-eco-4) |
 | `doc/` | specification, interface, plan, design review, verification, integration |
 | `runs/` | run table, run records and layout pictures |
