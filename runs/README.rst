@@ -417,3 +417,14 @@ will be needed.
      - not routed
      - 1,153 added by the ECO stage
      - 106,010 um2 die
+   * - `release-1.1 <release-1.1.rst>`_
+     - 80f4ba4
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS at both levels, 16 of 16 steps; release 1.1
+     - +9.0 (top, sign-off), +8.0 (partition)
+     - 0
+     - +0.4 (top, sign-off, FF), +9.8 (partition); flat: -0.9 at 13 top input paths
+     - 0
+     - 0 router markers, DRC and LVS pass
+     - 52,613 top, 27,656 partition
+     - 106,010 um2 die
