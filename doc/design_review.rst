@@ -496,8 +496,9 @@ Findings of the first release 1.1 run
 The first ``make signoff`` of release 1.1's flow from a clean checkout
 (release-1.1-rc1 in the run records) and the reading of its results gave R1
 to R4; the builds after it gave R5 and R6, and tracing rc1's clock tree and
-nets from its clock-tree database to its final one gave R7 to R10, and the
-ECO stage's first trial on rc1's final database R11. Row
+nets from its clock-tree database to its final one gave R7 to R10, the
+ECO stage's first trial on rc1's final database R11, and release 1.1's own
+run R12. Row
 numbers here are this section's own.
 
 .. list-table::
@@ -661,3 +662,15 @@ numbers here are this section's own.
      - New delay buffers in the ECO stage are numbered above every
        ``clock_delay_`` name that the routed database had.
      - cluster-eco-4
+   * - R12
+     - In release 1.1, flat timing of both netlists with both SPEFs reads
+       the top's hold at FF 0.9 ps short (13 endpoints, -6.2 ps in all) on
+       ``doc_data`` input paths into ``u_doc_input``'s input registers,
+       where the top's sign-off passes the same path at +0.39 ps. Both take
+       the input delay from a mean clock arrival, which differs between the
+       flat netlist and the top alone; the paths inside the partitions and
+       across their ports all pass.
+     - low
+     - Open. Not worked further; the chip's input delay on ``doc_*`` (0 ns
+       minimum) is where the margin lies.
+     - release-1.1 (``make flat-timing``)
