@@ -671,6 +671,5 @@ numbers here are this section's own.
        flat netlist and the top alone; the paths inside the partitions and
        across their ports all pass.
      - low
-     - Open. Not worked further; the chip's input delay on ``doc_*`` (0 ns
-       minimum) is where the margin lies.
+     - Open, not worked further.
      - release-1.1 (``make flat-timing``)
