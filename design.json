@@ -1,6 +1,7 @@
 {
   "top": "rse_cluster",
   "files": [
+    "rtl/rse_forest_pkg.sv",
     "rtl/rse_clock_gate.sv",
     "rtl/rse_sram_256x32.sv",
     "rtl/rse_sram_128x64.sv",

@@ -29,10 +29,13 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the SRAMs have a typical view only, so they take a wider derate
+# The SRAMs have a typical view only, so they take a wider derate.
+# Their setup and hold checks are both made 10% larger.
 set sram_cells [get_lib_cells {*/fakeram7_256x32 */fakeram7_128x64}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -early 1.10 -cell_check $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # port budgets
 # Revised once from flat timing of the signed-off top with extracted

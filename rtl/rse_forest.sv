@@ -1,5 +1,5 @@
 module rse_forest #(
-  parameter int LANES = 8
+  parameter int LANES = rse_forest_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -13,8 +13,8 @@ module rse_model_loader (
   output logic         lane_error
 );
 
-  // the partition default
-  localparam int LANES = 8;
+  // the partition is built with its default
+  localparam int LANES = rse_forest_pkg::LANES;
 
   logic [1:0]  stage;
   logic [3:0]  lane;

@@ -4,7 +4,7 @@ FOREST_STAMPS  := $(FOREST_DIR)/stamps
 FOREST_LOGS    := $(FOREST_DIR)/logs/asap7/rse_forest/base
 FOREST_REPORTS := $(FOREST_DIR)/reports/asap7/rse_forest/base
 
-FOREST_RTL := $(addprefix rtl/,rse_forest.sv rse_feature_buffer.sv rse_model_write.sv rse_lane.sv \
+FOREST_RTL := $(addprefix rtl/,rse_forest_pkg.sv rse_forest.sv rse_feature_buffer.sv rse_model_write.sv rse_lane.sv \
   rse_reduce.sv rse_clock_gate.sv rse_sram_256x32.sv rse_sram_128x64.sv)
 FOREST_SDC := $(wildcard constraints/rse_forest.*.sdc)
 FOREST_CONFIG := flow/rse_forest/config.mk
