@@ -104,9 +104,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_scan_out
 
 # asynchronous resets
 # rst_n and presetn are sampled only by the first stage of a two-stage
-# synchronizer in their own domain. The wire to it is bounded to one core
-# clock period, and there is no hold check because the synchronizer resolves
-# any arrival.
+# synchronizer, rst_n in clk and presetn in pclk and in clk. The wire to it
+# is bounded to one core clock period, and there is no hold check because the
+# synchronizer resolves any arrival.
 set_max_delay 888.9 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 

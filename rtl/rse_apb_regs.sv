@@ -1,5 +1,6 @@
 module rse_apb_regs (
   input  logic         pclk,
+  input  logic         sync_n,
   input  logic         rst_n,
   input  logic         scan_en,
   input  logic         pready,
@@ -88,7 +89,7 @@ module rse_apb_regs (
   logic              refuse;
   logic [31:0]       read_value;
 
-  // Shadow registers clear two cycles after the request has been withdrawn
+  // Shadow registers clear three cycles after the request has been withdrawn
   // and go on clearing two cycles past the end of the reset. pready waits for
   // the same delayed release, so even the shortest reset never lets a
   // transfer read a shadow register that has not been cleared yet.
@@ -162,7 +163,10 @@ module rse_apb_regs (
   end
 
   assign busy_next    = apply_next | snapshot_next;
-  assign request_next = rst_n & !complete & (request | (busy & !ack_sync));
+  // The request is withdrawn from the synchronizer's second stage, one cycle
+  // ahead of the registered reset, so that it is low before presetn can rise
+  // after the shortest reset. Until then it may hold its power-up value.
+  assign request_next = sync_n & rst_n & !complete & (request | (busy & !ack_sync));
 
   always_ff @(posedge pclk) begin
     op_apply    <= apply_next;

@@ -29,6 +29,7 @@ module rse_cluster (
   logic apb_sync_n;
   logic apb_released;
   logic apb_rst_n;
+  logic apb_active;
 
   // parameter crossing
   logic         request;
@@ -139,8 +140,17 @@ module rse_cluster (
 
   assign apb_pready = apb_sync_n & apb_released;
 
+  // the APB reset as the core sees it
+  rse_reset_sync u_apb_reset_core (
+    .clk         (clk),
+    .rst_async_n (presetn),
+    .sync_n      (),
+    .rst_n       (apb_active)
+  );
+
   rse_apb_regs u_apb_regs (
     .pclk              (pclk),
+    .sync_n            (apb_sync_n),
     .rst_n             (apb_rst_n),
     .scan_en           (scan_en),
     .pready            (apb_pready),
@@ -168,6 +178,7 @@ module rse_cluster (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .apb_active      (apb_active),
     .request         (request),
     .op_apply        (op_apply),
     .op_snapshot     (op_snapshot),

@@ -48,6 +48,10 @@ module rse_doc_input #(
   logic                    head_valid;
   logic [255:0]            head_data;
   logic                    head_pop;
+  logic                    port_header;
+  logic                    port_header_next;
+  logic [7:0]              port_left;
+  logic                    frame_idle;
 
   frame_state_t            state;
   logic [1:0]              feature_index;
@@ -68,6 +72,32 @@ module rse_doc_input #(
   // both a beat in flight and one more can still be taken.
   assign doc_ready = ready_q & port_enable;
   assign accept    = doc_valid & doc_ready;
+
+  // packet boundary at the port
+  // An apply closes the port before the next header, and every header that
+  // the port has already taken is framed and drained under the old set.
+  always_comb begin
+    port_header_next = port_header;
+    if (accept && port_header) begin
+      port_header_next = doc_data[0] & (doc_data[55:48] == 8'd0);
+    end else if (accept) begin
+      port_header_next = (port_left == 8'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_header <= 1'b1;
+      port_left   <= 8'd0;
+    end else if (accept) begin
+      port_header <= port_header_next;
+      if (port_header) begin
+        port_left <= doc_data[0] ? doc_data[55:48] : 8'd3;
+      end else begin
+        port_left <= port_left - 8'd1;
+      end
+    end
+  end
 
   for (genvar i = 0; i < 2; i++) begin : g_input
     logic         entry_clock;
@@ -98,7 +128,7 @@ module rse_doc_input #(
       buffer_write <= 1'b0;
       buffer_read  <= 1'b0;
     end else begin
-      ready_q      <= has_set & (buffer_count_next <= 2'd1);
+      ready_q      <= has_set & (buffer_count_next <= 2'd1) & !(hold_headers & port_header_next);
       buffer_count <= buffer_count_next;
       buffer_write <= buffer_write ^ accept;
       buffer_read  <= buffer_read ^ head_pop;
@@ -106,9 +136,9 @@ module rse_doc_input #(
   end
 
   // packet framing
-  assign header_seen   = head_valid & (state == EXPECT_HEADER) & has_set & !hold_headers;
+  assign header_seen   = head_valid & (state == EXPECT_HEADER) & has_set;
   assign doc_start     = header_seen & !head_data[0] & slot_available & !pending_full;
-  assign load_start    = header_seen & head_data[0] & idle & core_empty;
+  assign load_start    = header_seen & head_data[0] & frame_idle & core_empty;
   assign feature_push  = head_valid & (state == EXPECT_FEATURE) & !fifo_full;
   assign payload_valid = head_valid & (state == EXPECT_PAYLOAD);
   assign head_pop      = doc_start | load_start | feature_push | (payload_valid & payload_done);
@@ -214,6 +244,7 @@ module rse_doc_input #(
     end
   end
 
-  assign idle = (state == EXPECT_HEADER) & (fifo_count == '0);
+  assign frame_idle = (state == EXPECT_HEADER) & (fifo_count == '0);
+  assign idle       = frame_idle & (buffer_count == 2'd0) & port_header & !ready_q;
 
 endmodule

@@ -2,6 +2,7 @@ module rse_param_sync (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
+  input  logic         apb_active,
   input  logic         request,
   input  logic         op_apply,
   input  logic         op_snapshot,
@@ -33,6 +34,8 @@ module rse_param_sync (
 
   sync_state_t  state;
   logic         request_sync;
+  logic         armed;
+  logic         withdrawn;
   logic         apply_q;
   logic         snapshot_q;
   logic         clear_q;
@@ -54,6 +57,14 @@ module rse_param_sync (
     .d     (request),
     .q     (request_sync)
   );
+
+  // The APB side's request register is unknown until its own reset has
+  // passed, so a request is taken only after it has been seen low since the
+  // APB reset was last released. A core reset alone keeps the arming, so that
+  // a request raised before it is still served.
+  always_ff @(posedge clk) begin
+    armed <= apb_active & (armed | !request_sync);
+  end
 
   // The operation bits and the set are held in pclk while the request is up,
   // so they are taken only in cycles that see the synchronized request.
@@ -89,16 +100,19 @@ module rse_param_sync (
       acknowledge <= 1'b0;
       has_set     <= 1'b0;
       needs_set   <= 1'b1;
+      withdrawn   <= 1'b0;
     end else begin
       needs_set <= !has_set;
       case (state)
         IDLE: begin
-          if (request_sync) begin
+          if (request_sync && armed) begin
             state <= START;
           end
         end
         START: begin
-          if (apply_q) begin
+          if (!request_sync) begin
+            state <= IDLE;
+          end else if (apply_q) begin
             state <= DRAIN;
           end else begin
             state       <= DONE;
@@ -113,14 +127,23 @@ module rse_param_sync (
             state <= SCALE;
           end
         end
+        // A request withdrawn after the set was copied is not acknowledged,
+        // because its acknowledge would answer the next request. The copied
+        // set is completed and kept.
         SCALE: begin
-          state <= DIVIDE;
+          state     <= DIVIDE;
+          withdrawn <= !request_sync;
         end
         DIVIDE: begin
+          withdrawn <= withdrawn | !request_sync;
           if (divide_done) begin
-            state       <= DONE;
-            acknowledge <= 1'b1;
-            has_set     <= 1'b1;
+            has_set <= 1'b1;
+            if (withdrawn || !request_sync) begin
+              state <= IDLE;
+            end else begin
+              state       <= DONE;
+              acknowledge <= 1'b1;
+            end
           end
         end
         default: begin

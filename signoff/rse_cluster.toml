@@ -94,7 +94,7 @@ lib = { slow = "$forest/rse_forest_WC.lib", typical = "$forest/rse_forest_TC.lib
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "Asynchronous reset inputs. Each is sampled by a two-stage synchronizer in its own clock domain (u_core_reset, u_apb_reset) and registered once more before it fans out."
+reason = "Asynchronous reset inputs. Each is sampled by a two-stage synchronizer in its own clock domain (u_core_reset, u_apb_reset) and registered once more before it fans out. presetn also passes a second such synchronizer in the clk domain (u_apb_reset_core), whose output lets the core take a parameter request only after the APB side has left its reset."
 
 # parameter and snapshot handshake
 [[crossing]]
