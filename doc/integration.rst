@@ -126,15 +126,17 @@ an estimate.
 Clocks
 ------
 
-=========  ===========  =========  ===========================
-Clock      ``func``     ``shift``  Relation
-=========  ===========  =========  ===========================
-``clk``    1.125 GHz    100 MHz    none to ``pclk``
-``pclk``   200 MHz      100 MHz    none to ``clk``
-=========  ===========  =========  ===========================
+=========  ===============  =========  ================================================
+Clock      ``func``         ``shift``  Relation
+=========  ===============  =========  ================================================
+``clk``    up to 1.125 GHz  100 MHz    any phase to ``pclk``
+``pclk``   up to 200 MHz    100 MHz    any phase to ``clk``, with a period at least
+                                       twice the ``clk`` period
+=========  ===============  =========  ================================================
 
 The two clocks may come from unrelated sources. Every crossing inside the
-block is synchronized, so the chip's constraints declare them asynchronous.
+block is synchronized and holds at any phase within these bounds, so the
+chip's constraints declare the clocks asynchronous.
 The chains of the two clocks are kept apart, so no phase relation is needed in
 shift either. ``scan_en`` must be 0 in functional mode.
 
@@ -195,21 +197,29 @@ Resets
 
 ``rst_n`` resets the core and ``presetn`` the APB registers. Both are
 asynchronous, active low, and synchronized inside the block by two stages and
-one more register. Either may be asserted alone.
+one more register. ``presetn`` is also synchronized to ``clk``, and the core
+takes a parameter request only after the APB side has left its reset and the
+request has since been seen low. At power-up both resets must be low together
+for at least three cycles of each clock, and they may be released in either
+order. The core then takes no parameter set that software did not apply. Later
+either reset may be asserted alone.
 
 ===========  ===========  ================================  ==============================================
 Reset        Clock        Held low for at least             Clears
 ===========  ===========  ================================  ==============================================
 ``rst_n``    ``clk``      3 cycles of a running ``clk``     every ``clk`` register, the partitions
                                                             included, the counters and the applied set
-``presetn``  ``pclk``     3 cycles of a running ``pclk``    the parameter shadow registers, at least two
-                                                            ``pclk`` cycles after any request is withdrawn
+``presetn``  ``pclk``     3 cycles of a running ``pclk``    any request to the core at the third ``pclk``
+                                                            edge, and the parameter shadow registers
+                                                            three ``pclk`` cycles later
 ===========  ===========  ================================  ==============================================
 
 The partitions take the registered core reset and need nothing from the chip.
 ``doc_ready`` and ``apb_pready`` fall one cycle before the logic behind them
-enters reset and rise only after it has left it. After an APB reset
-``apb_pready`` rises two ``pclk`` cycles after the synchronizer releases.
+enters reset and rise only after it has left it. ``apb_pready`` rises at the
+fifth ``pclk`` edge after ``presetn`` rises, three cycles after the two-stage
+synchronizer releases and two after the registered reset, once the shadow
+registers are cleared.
 
 A core reset loses every document in flight and every result not yet taken.
 The document source must be reset with the core and must restart with a
@@ -217,16 +227,17 @@ header beat, because the block takes the first beat after reset as a header. A
 model load cut by the reset must be sent again. The node and leaf memories are
 cleared by neither reset.
 
-An APB reset holds ``apb_pready`` low until it ends. The core keeps the
-parameter set it has and goes on scoring.
+An APB reset holds ``apb_pready`` low until it ends, and the core goes on
+scoring. What becomes of an apply or a snapshot in progress is given in the
+specification, section Resets.
 
 Software sequence
 -----------------
 
 After power-up:
 
-#. Assert both resets, run both clocks for at least three cycles, and
-   release the resets.
+#. Hold both resets low together while both clocks run for at least three
+   cycles of each, and release them in either order.
 #. Write ``IDF[0..7]``, ``K1``, ``B``, ``AVGDL``, ``BM25_THRESHOLD`` and
    ``STAGE_THRESHOLD[0..3]``.
 #. Write 1 to ``CTRL.APPLY`` and poll ``CTRL`` until ``APPLY`` reads 0.
@@ -237,15 +248,18 @@ After power-up:
    not initialized at power-up, so the whole model must be loaded.
 #. Send documents.
 
-A query change repeats steps 2 and 3 while documents flow. The document input
-pauses at the next packet boundary until the new set is in use. A model
+A query change repeats steps 2 and 3 while documents flow. The document port
+closes at its first packet boundary until the new set is in use. A model
 change is sent as model-load packets between documents, and every document
 behind a load is scored with the new model.
 
 After a core reset alone, a shadow set that has not been written since it was
-last applied is sent to the core without software. ``STATUS`` bit 1 shows that
-the core still waits for a set, in which case software applies one. The model
-need not be loaded again unless a load was cut.
+last applied is sent to the core without software. The set that the APB side
+sends again is a request in progress. ``APPLY`` and ``STATUS`` bit 3 read 1
+until the core has it, and writes to ``CTRL`` and the parameter registers are
+refused until then. ``STATUS`` bit 1 shows that the core still waits for a set,
+in which case software applies one. The model need not be loaded again unless
+a load was cut.
 
 Counters and the model-error bit are read as a snapshot: write 1 to
 ``CTRL.SNAPSHOT`` (with ``CLEAR_ERROR`` to clear the error bit after it is

@@ -12,9 +12,9 @@ Cluster ports
 ================  ====  =====  ======  ==============================================
 Port              Dir   Width  Clock   Meaning
 ================  ====  =====  ======  ==============================================
-``clk``           in    1              core clock, 1.125 GHz
+``clk``           in    1              core clock
 ``rst_n``         in    1      async   core reset, active low
-``pclk``          in    1              APB clock, 200 MHz, asynchronous to ``clk``
+``pclk``          in    1              APB clock, asynchronous to ``clk``
 ``presetn``       in    1      async   APB reset, active low
 ``doc_valid``     in    1      clk     a beat is offered
 ``doc_ready``     out   1      clk     the beat is taken when both are 1
@@ -70,10 +70,11 @@ Document port
 
 A beat is taken in a cycle in which ``doc_valid`` and ``doc_ready`` are both 1.
 The source may hold ``doc_valid`` low between any two beats. ``doc_ready`` is low
-while either reset is in progress for the core, while no queue slot is free at
-a document header, while the beat FIFO is full, while an apply or a model load
-waits for the cascade to empty, while a model load writes its words, and while
-the core has no applied parameter set.
+while the core reset is in progress, while no queue slot is free at a document
+header, while the beat FIFO is full, while a model load waits for the core to
+empty or writes its words, and while the core has no applied parameter set. An
+apply request lowers ``doc_ready`` at the first packet boundary at the port and
+keeps it low until the core has the new set.
 
 Result port
 -----------
@@ -86,22 +87,22 @@ stage 3 and the rest of the cascade fills behind them.
 APB registers
 -------------
 
-The slave has no wait states: ``apb_pready`` is 1 except during an APB reset.
-A transfer completes in any cycle with ``apb_psel``, ``apb_penable`` and
+The slave adds no wait states, and ``apb_pready`` is 1 except during an APB
+reset. A transfer completes in any cycle with ``apb_psel``, ``apb_penable`` and
 ``apb_pready`` all 1, whether or not its setup phase was seen. A refused
 transfer has ``apb_pslverr`` 1, changes nothing, and reads 0. Read data and
 ``apb_pslverr`` are decoded from the address that the bus holds in the cycle
-before the access phase, which APB keeps stable from the setup phase on. After
-an APB reset, ``apb_pready`` rises two ``pclk`` cycles after the reset
-synchronizer releases, once the shadow registers are cleared.
+before the access phase, which APB keeps stable from the setup phase on.
 
-============  ===================  ======  ====  =========================================
+============  ===================  ======  ====  ==================================================
 Address       Name                 Access  Bits  Meaning
-============  ===================  ======  ====  =========================================
+============  ===================  ======  ====  ==================================================
 0x000         ``CTRL``             RW      3     bit 0 ``APPLY``, bit 1 ``SNAPSHOT``,
                                                  bit 2 ``CLEAR_ERROR``
-0x004         ``STATUS``           RO      4     bit 0 set changed since last apply,
-                                                 bit 1 core waits for a set,
+0x004         ``STATUS``           RO      4     bit 0 set changed since the last apply (clears
+                                                 when an apply is done),
+                                                 bit 1 core waits for a set (follows the core
+                                                 up to three ``pclk`` cycles late),
                                                  bit 2 model error (last snapshot),
                                                  bit 3 a request is in progress
 0x008         ``ID``               RO      32    0x52534501
@@ -118,24 +119,35 @@ Address       Name                 Access  Bits  Meaning
 0x09C         ``MODEL_LOADS``      RO      32    model-load packets accepted
 0x0A0         ``BEAT_FIFO_PEAK``   RO      5     highest occupancy of the beat FIFO
                                                  since the core reset
-============  ===================  ======  ====  =========================================
+============  ===================  ======  ====  ==================================================
 
 Writing 1 to ``APPLY`` requests that the shadow set be applied, and writing 1
-to ``SNAPSHOT`` requests a counter snapshot. ``CLEAR_ERROR`` acts only with
-``SNAPSHOT``: the model-error bit is cleared in the core after it is captured.
-A write that sets both ``APPLY`` and ``SNAPSHOT`` takes the snapshot first.
-``APPLY`` and ``SNAPSHOT`` read 1 until their request is done. Counter registers
-and ``STATUS`` bit 2 return the values of the last completed snapshot. Counters
-count in the core clock, wrap at 2^32, and are cleared by a core reset.
-``DOCS_IN`` and ``MODEL_LOADS`` count a packet when its header is processed.
-``BEAT_FIFO_PEAK`` is captured by the snapshot like the counters. After an APB
-reset every register reads 0, except ``STATUS`` bit 0, which reads 1, and
-``STATUS`` bit 1, which follows the core. Unaligned addresses are unused.
-A write to ``CTRL`` that sets neither ``APPLY`` nor ``SNAPSHOT`` is taken and
-does nothing.
+to ``SNAPSHOT`` requests a counter snapshot. ``APPLY`` and ``SNAPSHOT`` read 1
+until their request is done. A write that sets both takes the snapshot first,
+and both bits read 1 until the apply is done. ``CLEAR_ERROR`` acts only with
+``SNAPSHOT``, and clears the model-error bit in the core after it is captured.
+``CLEAR_ERROR`` reads 1 while a snapshot that clears is in progress, and 0
+otherwise. A write to ``CTRL`` that sets neither ``APPLY`` nor ``SNAPSHOT`` is
+taken and does nothing.
+
+A snapshot takes every counter, ``BEAT_FIFO_PEAK`` and the model-error bit in
+one ``clk`` cycle between the ``SNAPSHOT`` write and ``SNAPSHOT`` reading 0.
+The counter registers, ``BEAT_FIFO_PEAK`` and ``STATUS`` bit 2 return the
+values of the last completed snapshot. Counters count in the core clock, wrap
+at 2^32, and are cleared by a core reset. ``DOCS_IN`` and ``MODEL_LOADS`` count
+a packet when its header is processed. The model-error bit is set by
+``model_error`` of any stage and by a load to a lane of ``LANES`` or above, and
+is cleared by a snapshot with ``CLEAR_ERROR`` or by a core reset.
 
 Unused addresses, writes to read-only registers, and writes to ``CTRL`` or to a
-parameter register while a request is in progress are refused.
+parameter register while a request is in progress are refused. Unaligned
+addresses are unused.
+
+After an APB reset every register except ``ID`` and ``STATUS`` reads 0.
+``STATUS`` bit 0 reads 1, and bit 1 follows the core. ``apb_pready`` rises at
+the fifth ``pclk`` edge after ``presetn`` rises, which is three cycles after the
+two-stage reset synchronizer releases and two after the registered reset, once
+the shadow registers are cleared.
 
 Where requests meet
 -------------------
@@ -151,18 +163,19 @@ Model-load header behind            The load waits until every earlier document 
 documents                           document input, BM25, the queue and the cascade.
 Document behind a model load        It is taken after the last payload word is written, and is
                                     scored with the new model.
-Apply while documents flow          Packets stop at the next boundary, the core drains, takes
-                                    the set and resumes; ``APPLY`` reads 1 until then.
+Apply while documents flow          The port closes at its first packet boundary. Documents that
+                                    it has taken are scored with the old set, and the core then
+                                    takes the new set and reopens the port.
 Snapshot during an apply            Refused while the apply is in progress.
-APB write to a parameter during     Refused; the set in flight is the one that was applied.
+APB write to a parameter during     Refused. The set in flight is the one that was applied.
 an apply
-Two stage scores in one cycle       Both are taken; the cascade serves stages in order 0 to 3.
-Core reset in mid-packet            The packet is lost; the source restarts with a header.
+Two stage scores in one cycle       Both are taken. The cascade serves stages in order 0 to 3.
+Core reset in mid-packet            The packet is lost. The source restarts with a header.
 Core reset during an apply          The core takes the set after the reset.
-APB reset during an apply           The request is withdrawn first; an apply not yet taken is
-                                    abandoned, and the core keeps its old set.
-APB access in the first cycle       Completes normally.
-after ``presetn`` rises
+APB reset during an apply           The request is withdrawn. The outcome depends on whether the
+                                    core has copied the set (see the specification, Resets).
+APB access in the first cycle       Waits with ``apb_pready`` low until the fifth ``pclk`` edge
+after ``presetn`` rises             after ``presetn`` rises, then completes normally.
 Document in the first cycle after   Accepted once ``doc_ready`` is 1, which needs an applied set.
 ``rst_n`` rises
 ==================================  ============================================================

@@ -33,8 +33,11 @@ Levels and units
      - ``LANES`` x fakeram7_256x32, ``LANES`` x fakeram7_128x64
 
 The partition parameter ``LANES`` sets the number of tree-walking lanes (6 to
-12). The partition is instantiated without parameter overrides, so its default
-is the built value. At eight lanes the cluster holds 67 SRAMs.
+12). Its default is set in the package ``rse_forest_pkg``, which the partition
+and the top's model loader both read. The partition is instantiated without
+parameter overrides, so the default is the built value, and any value from 6 to
+12 is built by changing the default alone. At eight lanes, the default, the
+cluster holds 67 SRAMs.
 
 Units of the top:
 
@@ -61,17 +64,27 @@ lanes, the reduce tree, and model write.
 Clocks, resets and modes
 ------------------------
 
-=========  =========  ======================  ========================
-Clock      Port       Functional (``func``)   Scan shift (``shift``)
-=========  =========  ======================  ========================
-``clk``    ``clk``    888.9 ps                10 ns
-``pclk``   ``pclk``   5 ns, asynchronous      10 ns
-=========  =========  ======================  ========================
+=========  =========  =======================================  ========================
+Clock      Port       Functional (``func``)                    Scan shift (``shift``)
+=========  =========  =======================================  ========================
+``clk``    ``clk``    up to 1.125 GHz (888.9 ps)               100 MHz (10 ns)
+``pclk``   ``pclk``   up to 200 MHz (5 ns), any phase to       100 MHz (10 ns)
+                      ``clk``, with a period at least twice
+                      the ``clk`` period
+=========  =========  =======================================  ========================
+
+Every crossing between the two clocks holds within these bounds. The ratio
+matters after an APB reset, because the withdrawn request must stop the core
+from copying the set before the shadow registers start to clear, and a stale
+acknowledge must have fallen before the APB side's acknowledge synchronizer
+leaves its reset.
 
 ``rst_n`` (core) and ``presetn`` (APB) are asynchronous active-low inputs. Each
 must be held low for at least three cycles of a running clock. Each passes a
 two-stage synchronizer in its own domain and is registered once more before it
-fans out. Every flip-flop has a synchronous reset. Each partition receives
+fans out. ``presetn`` also passes a synchronizer of the same kind in the
+``clk`` domain, so that the core can tell when the APB side has left its reset.
+Every flip-flop has a synchronous reset. Each partition receives
 the registered core reset on its ``rst_n`` port from a copy of that register
 of its own, which releases in the same cycle.
 
@@ -215,11 +228,13 @@ Partition operation
 -------------------
 
 The partition takes a document's three feature beats into its loading buffer.
-When the lanes are free, the loading buffer is copied into the active buffer,
-``feat_credit`` pulses for one cycle, and all lanes start. When every lane has
-finished, the lane sums are reduced and ``score_valid`` pulses for one cycle
-with ``score_data``. ``model_error`` is valid with ``score_valid`` and is 1 when
-any tree of that document ended with a model error. Scores leave in the order
+They have the layout of the document port's feature beats and may have idle
+cycles between them. When the lanes are free, the loading buffer is copied into
+the active buffer, ``feat_credit`` pulses for one cycle, and all lanes start.
+When every lane has finished, the lane sums are reduced and ``score_valid``
+pulses for one cycle with ``score_data``. ``model_error`` is valid with
+``score_valid`` and is 1 when any tree of that document ended with a model
+error. Scores leave in the order
 in which documents arrived.
 
 A beat with ``feat_load`` set is a model write, applied in the cycle after it
@@ -234,7 +249,8 @@ Bits       Field
 83:80      lane; a lane of ``LANES`` or above writes nothing
 =========  ======================================================
 
-Model writes are sent only while the partition is idle.
+Model writes are sent only while the partition is idle, that is, from the cycle
+after ``score_valid`` of the last document that it took.
 
 Cascade
 -------
@@ -246,8 +262,10 @@ it. When stage p gives its score, the top adds it to the document's running
 score (the BM25 score, zero-extended, plus the stage scores so far, in 32-bit
 signed arithmetic) and drops the document when the running score is below
 ``STAGE_THRESHOLD[p]`` (signed). A document that passes stage 3 enters the
-result FIFO. The top dispatches a document to stage 3 only while the result
-FIFO has a free entry for it. Results leave in arrival order.
+result FIFO. The result FIFO holds four documents, counted from their dispatch
+to stage 3, and the result port's register holds one more result. The top
+dispatches a document to stage 3 only while the result FIFO has a free entry
+for it. Results leave in arrival order.
 
 A result is 64 bits: the document ID in bits 63:32 and the running score in
 bits 31:0.
@@ -272,17 +290,23 @@ Parameter sets and model loads
 
 Query parameters are written to ``pclk`` shadow registers and take effect only
 when software sets the apply bit. The set then crosses to the core in one
-request/acknowledge handshake. On an apply request the document input stops
-taking packets at the next packet boundary. When every earlier document has
-left the document input, BM25, the feature queue and the cascade, the core
-copies the set, computes C0 and C1, acknowledges, and takes packets again.
-Documents in the result FIFO do not hold the apply back. The ``APPLY`` bit
-reads 1 until the set is in use, so every document whose header is accepted
-after it reads 0 is scored with the new set.
+request/acknowledge handshake. The document input counts the beats of each
+packet as the port accepts them, and on an apply request it lowers
+``doc_ready`` at the first packet boundary at the port. Every header that the
+port has already accepted is framed and drained under the old set. When the
+document input (its input buffer included), BM25, the feature queue and the
+cascade are empty, the core copies the set, computes C0 and C1, acknowledges,
+and opens the port again. Documents in the result FIFO do not hold the apply
+back.
 
-A model-load header waits in the document input until the same condition
-holds, so every document that arrived before the load is scored with the old
-model and every document after it with the new one.
+Documents accepted before the ``APPLY`` write completes use the old set, and
+documents accepted after ``APPLY`` reads 0 use the new one. Between the two,
+the cut falls at one packet boundary.
+
+A model-load header waits in the document input until every earlier document
+has left the document input, BM25, the feature queue and the cascade, so every
+document that arrived before the load is scored with the old model and every
+document after it with the new one.
 
 The core needs an applied set after its reset. ``doc_ready`` stays low until a
 set has been applied.
@@ -290,18 +314,32 @@ set has been applied.
 Resets
 ------
 
-A core reset alone (``rst_n``) resets every ``clk`` register: the document input,
+At power-up both resets must be low together for at least three cycles of
+each clock, and they may be released in either order. The core takes a
+parameter request only after the APB side has left its reset and the request
+has since been seen low, so after power-up it takes no set that software did
+not apply.
+
+A core reset alone (``rst_n``) reaches the logic within four ``clk`` cycles of
+``rst_n`` falling. A result taken before then is not lost, and ``res_valid`` is
+0 from then on. The reset clears every ``clk`` register: the document input,
 BM25, the queue and its free list, the cascade, the result FIFO, the
 partitions, the counters, the model-error bit and the applied set. Documents in
 flight and results not yet taken are lost. The document source must be reset
 alike and restart at a packet boundary. A model load cut by the reset must be
-sent again. The shadow set is kept. If it has not been written since it was
-last applied, the APB side sends it again without software; otherwise
-``doc_ready`` stays low until software applies a set. The memories keep their
-contents.
+sent again. The memories keep their contents, and the shadow set is kept. If
+the shadow set has not been written since it was last applied, the APB side
+sends it again without software. The set sent again is a request in progress.
+``APPLY`` and ``STATUS`` bit 3 read 1 until the core has it, and writes to
+``CTRL`` and the parameter registers are refused until then. Otherwise
+``doc_ready`` stays low until software applies a set.
 
-An APB reset alone (``presetn``) first withdraws any request to the core, then,
-at least two ``pclk`` cycles later, clears the shadow registers and marks them
-as changed. ``apb_pready`` is low from the start of the reset until it ends. The
-core keeps the set that it has and goes on scoring. An apply that the core has
-not yet taken when the request is withdrawn is abandoned.
+An APB reset alone (``presetn``) withdraws any request to the core at the third
+``pclk`` edge after ``presetn`` falls. Three ``pclk`` cycles later it clears the
+shadow registers and marks them as changed. ``apb_pready`` is low until the
+reset has passed. The core goes on scoring. An apply withdrawn before the core
+copied its set is abandoned, and the core keeps its old set. An apply withdrawn
+after the core copied its set is completed and the core uses the new set, but
+gives no acknowledge, so the apply cannot complete a later request. A snapshot withdrawn before it is acknowledged is
+lost, even if the core took it. With ``CLEAR_ERROR``, the core's model-error bit
+may already have been cleared.
