@@ -494,3 +494,14 @@ will be needed.
      - 0 router markers before ECO
      - 53,155 before ECO, 92 added by it
      - 106,010 um2 die
+   * - `forest-route-9 <forest-route-9.rst>`_
+     - 6c8a242, flavour stage at the commit that adds this record
+     - rse_forest
+     - from synthesis with the SRAM check derate; ECO stage, then the flavour swap stage; SIGNOFF PASS
+     - -12.72 (sign-off) after ECO, +10.8 after the flavour swaps
+     - 0 after the flavour swaps
+     - +8.2
+     - 0
+     - 0 router markers
+     - 27,391 (sign-off)
+     - 17,662 um2 die

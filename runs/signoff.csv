@@ -22,15 +22,15 @@ rse_forest,bench_bm25_interval_cycles,4
 rse_forest,bench_stage_interval_cycles,48
 rse_forest,bench_workload_end_ns,16919.9
 rse_forest,bench_workload_start_ns,9030.9
-rse_forest,cell_area_um2,3361.97
+rse_forest,cell_area_um2,3344.91
 rse_forest,core_area_um2,16510
 rse_forest,die_area_um2,17662.2
 rse_forest,excepted_endpoints,0
 rse_forest,exceptions,1
-rse_forest,hold_slack_ns,0.009809
+rse_forest,hold_slack_ns,0.008151
 rse_forest,period_ns,0.8889
-rse_forest,power_mw,104.572
-rse_forest,setup_slack_ns,0.007987
+rse_forest,power_mw,104.548
+rse_forest,setup_slack_ns,0.010786
 rse_forest,synth_cells,25076
 rse_forest,timed_endpoints,18597
-rse_forest,wire_length_um,200595
+rse_forest,wire_length_um,198661

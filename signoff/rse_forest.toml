@@ -3,8 +3,8 @@ design = "designs/rse_forest.json"
 
 [files]
 synth = "build/rse_forest/results/asap7/rse_forest/base/1_2_yosys.v"
-odb = "build/rse_forest/results/asap7/rse_forest/base/7_eco.odb"
-gds = "build/rse_forest/results/asap7/rse_forest/base/7_eco.gds"
+odb = "build/rse_forest/results/asap7/rse_forest/base/8_vt.odb"
+gds = "build/rse_forest/results/asap7/rse_forest/base/8_vt.gds"
 
 # port budgets, as the partition's SDC and the plan give them
 # feature inputs

@@ -240,7 +240,7 @@ $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
 # streamed as the final stage streams, from a DEF in the same folder, since
 # the technology file finds its LEFs from there
 $(CLUSTER_RESULTS)/7_eco.gds: $(CLUSTER_RESULTS)/7_eco.odb $(FOREST_GDS)
-	$(call CLUSTER_RUN,flow/common/eco_def.tcl,7_eco_def)
+	$(call CLUSTER_RUN,flow/common/eco_def.tcl,7_eco_def) ECO_DEF_STAGE=7_eco
 	$(call timed,eco-gds,$(CLUSTER_OUT)) gds_files="$$($(CLUSTER_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
 	  GDS_ALLOW_EMPTY="$$($(CLUSTER_ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
 	  klayout -zz -rd design_name=rse_cluster -rd in_def=$(CLUSTER_RESULTS)/7_eco.def -rd in_files="$$gds_files" \

@@ -22,7 +22,7 @@ FOREST_CHECK = $(call FOREST_RUN,flow/common/flow_checks.tcl,$(2)_checks) FLOW_C
   FLOW_CHECK_REPORT=$(FOREST_DIR)/$(2)_checks.rpt
 
 .PHONY: forest-synth forest-floorplan forest-gpl forest-place forest-check \
-  forest-ir forest-early forest-clean forest-cts forest-route forest-final forest-abstract forest-eco
+  forest-ir forest-early forest-clean forest-cts forest-route forest-final forest-abstract forest-eco forest-vt
 
 forest-synth: $(FOREST_RESULTS)/1_synth.odb
 forest-floorplan: $(FOREST_DIR)/floorplan.ok
@@ -34,6 +34,7 @@ forest-route: $(FOREST_DIR)/route.ok
 forest-final: $(FOREST_DIR)/final.ok
 forest-abstract: $(FOREST_DIR)/abstract.ok
 forest-eco: $(FOREST_DIR)/eco.ok
+forest-vt: $(FOREST_DIR)/vt.ok
 
 # content stamps
 # The stages up to placement read config.mk only as far as its clock tree
@@ -168,10 +169,9 @@ $(FOREST_DIR)/final.ok: $(FOREST_RESULTS)/6_final.gds $(FOREST_STAMPS)/checks
 # Slew, capacitance, setup and hold are repaired on the routed database with
 # its extracted parasitics, after leaf nets that capture setup misses are
 # delayed where their registers' launches allow it (eco_clock.tcl), and the
-# stage's database is the partition's final result. ECO_SKEW_STEP is about the
-# delay of one BUFx12f on a leaf net at SS. The settings stay out of config.mk, whose content stamps every
-# stage from the clock tree on.
-FOREST_FINAL := 7_eco
+# stage's database is the input of the flavour swap below. ECO_SKEW_STEP is
+# about the delay of one BUFx12f on a leaf net at SS. The settings stay out of
+# config.mk, whose content stamps every stage from the clock tree on.
 FOREST_ECO_SETTINGS := \
   ECO_SLEW_MARGIN=10 \
   ECO_CAP_MARGIN=10 \
@@ -192,17 +192,21 @@ $(FOREST_RESULTS)/7_eco.odb: $(FOREST_DIR)/final.ok $(FOREST_STAMPS)/eco
 	$(call timed,eco,$(FOREST_DIR)) $(call FOREST_RUN,flow/common/eco.tcl,7_eco) $(FOREST_ECO_SETTINGS)
 
 # streamed as the final stage streams, from a DEF in the same folder
-$(FOREST_RESULTS)/7_eco.gds: $(FOREST_RESULTS)/7_eco.odb
+define forest_stream
 	$(FOREST_ORFS) do-klayout_tech do-klayout
-	$(call FOREST_RUN,flow/common/eco_def.tcl,7_eco_def)
-	$(call timed,eco-gds,$(FOREST_DIR)) gds_files=$$($(FOREST_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p'); \
+	$(call FOREST_RUN,flow/common/eco_def.tcl,$(1)_def) ECO_DEF_STAGE=$(1)
+	$(call timed,$(2),$(FOREST_DIR)) gds_files=$$($(FOREST_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p'); \
 	  GDS_ALLOW_EMPTY="$$($(FOREST_ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
-	  klayout -zz -rd design_name=rse_forest -rd in_def=$(FOREST_RESULTS)/7_eco.def -rd in_files="$$gds_files" \
+	  klayout -zz -rd design_name=rse_forest -rd in_def=$(FOREST_RESULTS)/$(1).def -rd in_files="$$gds_files" \
 	  -rd seal_file= -rd out_file=$(basename $@).tmp.gds -rd tech_file=$(FOREST_DIR)/objects/asap7/rse_forest/base/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FOREST_LOGS)/7_eco_gds.log 2>&1 \
-	  || { cat $(FOREST_LOGS)/7_eco_gds.log; false; }
-	! grep "ERROR" $(FOREST_LOGS)/7_eco_gds.log
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(FOREST_LOGS)/$(1)_gds.log 2>&1 \
+	  || { cat $(FOREST_LOGS)/$(1)_gds.log; false; }
+	! grep "ERROR" $(FOREST_LOGS)/$(1)_gds.log
 	mv $(basename $@).tmp.gds $@
+endef
+
+$(FOREST_RESULTS)/7_eco.gds: $(FOREST_RESULTS)/7_eco.odb
+	$(call forest_stream,7_eco,eco-gds)
 
 $(FOREST_DIR)/eco.ok: $(FOREST_RESULTS)/7_eco.gds
 	@markers=$$(grep -c "^violation type" $(FOREST_REPORTS)/7_eco_drc.rpt || true); \
@@ -210,6 +214,34 @@ $(FOREST_DIR)/eco.ok: $(FOREST_RESULTS)/7_eco.gds
 	  test "$$markers" = 0
 	grep "FLW-088[12]" $(FOREST_LOGS)/7_eco.log | tee $(FOREST_DIR)/eco_report.rpt
 	ls -l $(FOREST_RESULTS)/7_eco.odb $(FOREST_RESULTS)/7_eco.gds $(FOREST_RESULTS)/7_eco.v
+	touch $@
+
+# flavour swap on the routed ECO database
+# The slowest stages of the worst setup path are swapped to a faster flavour of
+# the same footprint until setup has ECO_VT_SETUP_MARGIN ps, so no wire moves.
+# Its database is the partition's final result. The first build of release 1.2
+# needed it because the ECO stage's slew repair put a buffer on a lane's
+# feature select fanout whose routed wire came 61 ps long.
+FOREST_FINAL := 8_vt
+FOREST_VT_SETTINGS := \
+  ECO_VT_START=7_eco \
+  ECO_VT_STAGE=8_vt \
+  ECO_VT_SETUP_MARGIN=10 \
+  ECO_VT_HOLD_FLOOR=5 \
+  ECO_VT_MAX_SWAPS=200
+
+$(FOREST_STAMPS)/vt: FORCE
+	@$(STAMP) $@ $(FOREST_CONFIG) flow/common/eco_vt.tcl --text '$(FOREST_VT_SETTINGS)'
+
+$(FOREST_RESULTS)/8_vt.odb: $(FOREST_DIR)/eco.ok $(FOREST_STAMPS)/vt
+	$(call timed,vt,$(FOREST_DIR)) $(call FOREST_RUN,flow/common/eco_vt.tcl,8_vt) $(FOREST_VT_SETTINGS)
+
+$(FOREST_RESULTS)/8_vt.gds: $(FOREST_RESULTS)/8_vt.odb
+	$(call forest_stream,8_vt,vt-gds)
+
+$(FOREST_DIR)/vt.ok: $(FOREST_RESULTS)/8_vt.gds
+	grep "FLW-097[234]" $(FOREST_LOGS)/8_vt.log | tee $(FOREST_DIR)/vt_report.rpt
+	ls -l $(FOREST_RESULTS)/8_vt.odb $(FOREST_RESULTS)/8_vt.gds $(FOREST_RESULTS)/8_vt.v
 	touch $@
 
 # abstract: LEF, Liberty in one session a corner, and the layout that the
@@ -220,7 +252,7 @@ FOREST_VIEW_CORNERS := WC BC TC
 $(FOREST_STAMPS)/abstract: FORCE
 	@$(STAMP) $@ $(FOREST_CONFIG) flow/rse_forest/abstract_lef.tcl flow/common/abstract_lib.tcl
 
-$(FOREST_DIR)/abstract.ok: $(FOREST_DIR)/eco.ok $(FOREST_STAMPS)/abstract $(FOREST_STAMPS)/sdc
+$(FOREST_DIR)/abstract.ok: $(FOREST_DIR)/vt.ok $(FOREST_STAMPS)/abstract $(FOREST_STAMPS)/sdc
 	mkdir -p $(FOREST_ABSTRACT)
 	$(call FOREST_RUN,flow/rse_forest/abstract_lef.tcl,abstract_lef) FOREST_ABSTRACT_DIR=$(FOREST_ABSTRACT) \
 	  ABSTRACT_STAGE=$(FOREST_FINAL)
