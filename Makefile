@@ -8,10 +8,10 @@ include flow/common/scan_shift.mk
 include flow/common/flat_timing.mk
 
 # checks run by CI (make test); each step's log is in build/test
-TEST_STEPS := test-model test-cases test-xcheck test-function forest-place forest-check test-forest-early \
+TEST_STEPS := test-model test-cases test-xcheck test-function test-bench forest-place forest-check test-forest-early \
   cluster-ports-early
 
-.PHONY: test test-model test-cases test-xcheck test-function test-forest-function test-cluster-function \
+.PHONY: test test-model test-cases test-xcheck test-function test-bench test-forest-function test-cluster-function \
   test-forest-early
 
 test:
@@ -43,6 +43,12 @@ test-cluster-function:
 	signoff run signoff/rse_cluster.toml --only lock,design,bench,coverage,mutants --out build/signoff-ci/rse_cluster \
 	  > build/test/cluster-function.log 2>&1 || (cat build/test/cluster-function.log; false)
 	cat build/test/cluster-function.log
+
+# every testbench run, the lane-count builds and the power-up seeds included
+test-bench:
+	mkdir -p build/test
+	tb/run.sh > build/test/bench.log 2>&1 || (cat build/test/bench.log; false)
+	cat build/test/bench.log
 
 test-forest-early: $(FOREST_DIR)/place.ok
 	signoff run signoff/rse_forest.toml --early $(FOREST_RESULTS)/3_place.odb \

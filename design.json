@@ -78,7 +78,11 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=load_order",
-      "+test=prune"
+      "+test=prune",
+      "+test=apply_boundary",
+      "+test=power_up",
+      "+test=apb_reset_apply",
+      "+test=apb_reset_snapshot"
     ]
   },
   "spec": "doc/specification.rst",

@@ -829,3 +829,69 @@ section's own.
      - No fault: each clock has its own reference (``at_mean_arrival
        pclk`` for APB). The plan now says so.
      - plan
+
+Defects in release 1.1's RTL and constraints
+--------------------------------------------
+
+Cases worked through the specification's rules on release 1.1's RTL, and a
+reading of the partition's constraints against the plan, gave D1 to D5. Each
+failing case is a testbench test that fails on the RTL before its fix. Row
+numbers here are this section's own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With ``res_ready`` low, the 91st document's header is taken at the
+       port but gets no queue slot. An apply written 3,400 cycles later
+       scores it with the new set. The drain counted the document input
+       as idle with its input buffer full, and the apply held that header
+       back from framing.
+     - medium
+     - The document input counts packets at the port and closes the port at
+       the first packet boundary after the request. Every header taken
+       before it is framed and drained under the old set, and the drain
+       condition includes the input buffer.
+     - test=apply_boundary
+   * - D2
+     - Both resets held for exactly three ``pclk`` cycles at power-up: the
+       APB side's request register, cleared only by the registered reset,
+       could still hold its power-up value when the core left its reset,
+       and the core took a set that software never applied.
+     - medium
+     - The request is withdrawn from the reset synchronizer's second stage.
+       The core samples ``presetn`` through a synchronizer of its own and
+       takes a request only after it has seen the request low since the APB
+       reset ended. The power-up sequence requires both resets to overlap.
+     - test=power_up (random power-up states)
+   * - D3
+     - An apply withdrawn by an APB reset after the core copied its set ran
+       on to a one-cycle acknowledge, which completed the first request
+       after the reset, so ``APPLY`` read 0 before the new set was in use.
+     - medium
+     - A withdrawal seen in any state after the request was taken ends the
+       operation without an acknowledge. A copied set is completed and
+       kept.
+     - test=apb_reset_apply, test=apb_reset_snapshot
+   * - D4
+     - With the partition's ``LANES`` default at 12, the model loader still
+       discarded loads to lanes 8 to 11, because it held its own bound of 8.
+     - medium
+     - The default is in the package ``rse_forest_pkg``, which the partition
+       and the model loader both read.
+     - test=lanes_12, test=lanes_6 (tb/run.sh builds each from a copy of
+       the RTL with only that default changed)
+   * - D5
+     - The partition's constraints derated the SRAMs' delays but not their
+       setup and hold checks, so its sign-off held SRAM pins to 50 ps where
+       the node-step budget and the SRAM clock lead assume 55 ps.
+     - medium
+     - The partition's common constraints carry the same 10% check derate
+       as the top's.
+     - the partition's sign-off of release 1.2

@@ -42,8 +42,14 @@ Testbench
 edge of ``clk`` and inputs change 0.1 ns later, so a zero-delay netlist sees no
 race. The document driver leaves random gaps between beats. The result port
 is always ready, ready at random, stalled periodically or held off, as the
-run requires. ``tb/run.sh`` builds the testbench with Verilator and runs the
-ten tests from the repository root.
+run requires. ``tb/run.sh`` builds the testbench with Verilator
+(``--x-initial unique``) and runs the sixteen tests from the repository root.
+``BENCH_DIR`` sets its build folder (``build/h_bench``) and ``RTL_DIR`` the RTL
+folder (``rtl``). The two ``lanes`` runs each need a build of their own, made
+from a copy of the RTL in which only ``LANES`` of ``rse_forest_pkg`` is changed.
+``power_up`` is run once per seed with ``+verilator+rand+reset+2
++verilator+seed+N``, for N = 1 to ``POWER_UP_SEEDS`` (200), and passes only if
+every seed passes.
 
 Every run makes these checks:
 
@@ -127,6 +133,48 @@ covered by ``back_to_back``.
        random backpressure, the queue filled behind a stalled result port,
        and long periodic stalls.
      - R7
+   * - ``apply_boundary``
+     - Two sets that differ in ``IDF`` alone and pass every document, and
+       trees of one or two levels, so dispatch reads keep the beat FIFO full.
+       91 headers are taken behind a held result port, the last of them with
+       no free slot, and set 1 is applied 3,400 cycles later. Then about 95
+       applies at full input rate, each aimed at a header taken one or two
+       edges before the ``APPLY`` write completes while the beat before it
+       waits for the beat FIFO, which must happen at least 10 times. Every
+       document taken before the write completes must carry the old set, and
+       every document taken after ``APPLY`` reads 0 the new one.
+     - D1
+   * - ``power_up``
+     - Every flip-flop starts random, and so does the phase of ``pclk``. Both
+       resets are low for exactly three ``pclk`` edges and are released in the
+       next ``pclk`` cycle, together or up to 40 cycles apart in either order,
+       mostly within 0.4 ns of the edge. With one document offered and nothing
+       on APB, ``doc_ready`` must stay low for 3,000 cycles and ``STATUS`` must
+       read 0x3. Then a set is applied, and the model and 40 documents are
+       checked.
+     - D2
+   * - ``apb_reset_apply``
+     - Trials from a fresh reset with set 0 in use and a load to lane 15 open.
+       Set 1 is applied, an APB reset of three ``pclk`` edges starts two edges
+       after the write, and the open load ends 8 to 55 cycles after it. The
+       trials cover four ``clk`` phases of the write and ``clk`` periods of
+       888.9 ps, 933 ps and 2 ns. The first access after the reset applies the
+       cleared set (every parameter 0), and in 24 trials a set written after
+       the reset. ``APPLY`` must not read 0 before a load taken ahead of that
+       write has ended, and the four documents sent once it reads 0 must carry
+       the new set.
+     - D3
+   * - ``apb_reset_snapshot``
+     - The trials of ``apb_reset_apply`` with ``SNAPSHOT`` as the first
+       access after the reset. The counters must be those of the new
+       snapshot, not those of the snapshot taken two documents earlier.
+     - D3
+   * - ``lanes_12``, ``lanes_6``
+     - A build with 12 or 6 lanes. Every lane of every stage is loaded, and 60
+       documents, each with a nonzero sum in every lane, are checked with no
+       model error. Then the last lane is loaded again, and loads to the two
+       lanes above it must be discarded and set the model-error bit.
+     - D4
 
 R8 to R12 are covered by flow runs, not by the testbench. The scan shift
 simulation named in R5 is the one described under "Scan shift simulation".
@@ -697,3 +745,24 @@ Known weaknesses and checks not run
   not simulated.
 - Cluster survivor 103, cluster mutant 104 and partition survivor 104 rest on
   the reasoning above, not on a formal proof.
+- The defect tests D1 to D4 of the design review failed on the RTL before
+  their fixes (commit 5499227) and pass after them (6f37d87). ``power_up``
+  catches its defect in only about 1.3% of seeds (3 of 200, seeds 39, 119
+  and 151), because the defect needs the request register and three APB
+  reset flops to power up at 1 and a release within about 0.5 ns after a
+  ``pclk`` edge.
+- The sign-off bench runs one binary with one seed and no random power-up
+  state, so its ``power_up`` run cannot see the defect, and ``lanes_12`` and
+  ``lanes_6``, which need builds of their own, are not in its list. Both are
+  run by ``tb/run.sh`` alone.
+- ``apb_reset_snapshot`` fails on the earlier RTL only at a 2 ns core clock:
+  at 888.9 and 933 ps the stale acknowledge completes the new request after
+  the core has already taken the new snapshot. ``apb_reset_apply`` fails on
+  the earlier RTL at 933 ps and 2 ns, not at 888.9 ps.
+- The second part of ``apply_boundary`` alone does not catch the earlier RTL
+  with the default seed (its case was reached 13 times, each with the header
+  taken before the request reached the core). It requires at least 10 hits
+  of its case, so a change of the input buffer could fail it on that count.
+- ``apb_reset_apply`` applies its check that ``APPLY`` stays 1 while a load is
+  open only when that load's header was taken before the write after the
+  reset, and ``apb_reset_snapshot`` allows ``MODEL_LOADS`` to be one short.

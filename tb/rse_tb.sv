@@ -2,15 +2,15 @@
 
 module rse_tb;
 
-  localparam int MaxBeats = 8192;
+  localparam int MaxBeats = 16384;
   localparam int MaxPackets = 4096;
-  localparam int MaxDocs = 2048;
+  localparam int MaxDocs = 4096;
   localparam int MaxSets = 4;
-  localparam int Lanes = 8;
   localparam int Slots = 85;
   localparam real PclkHalf = 2.5;
   localparam real PclkPhase = 1.234;
   localparam real DriveSkew = 0.1;
+  localparam real Forever = 1.0e12;
 
   localparam logic [11:0] Ctrl = 12'h000;
   localparam logic [11:0] Status = 12'h004;
@@ -31,20 +31,26 @@ module rse_tb;
   real high_ns;
   real low_ns;
 
+  // a test may change period_ns while both resets are held
   initial begin
     int period_ps;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.8889;
-    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    high_ns = (period_ps / 2) / 1000.0;
-    low_ns = (period_ps - period_ps / 2) / 1000.0;
     forever begin
+      period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+      high_ns = (period_ps / 2) / 1000.0;
+      low_ns = (period_ps - period_ps / 2) / 1000.0;
       #(low_ns) clk = 1'b1;
       #(high_ns) clk = 1'b0;
     end
   end
 
+  // the two clocks are unrelated, so a power-up run takes the phase of pclk from its seed
   initial begin
-    #(PclkPhase);
+    string name;
+    real phase_ns;
+    phase_ns = PclkPhase;
+    if ($value$plusargs("test=%s", name) && name == "power_up") phase_ns = $urandom_range(4999) / 1000.0;
+    #(phase_ns);
     forever #(PclkHalf) pclk = ~pclk;
   end
 
@@ -105,6 +111,7 @@ module rse_tb;
   int n_sets = 0;
   int n_segments = 0;
   int segment_end [8];
+  int lanes = 8;
   int pkt_start [MaxPackets];
   int pkt_len [MaxPackets];
   bit pkt_load [MaxPackets];
@@ -168,10 +175,15 @@ module rse_tb;
       finish_run();
     end
     for (int s = 0; s < n_segments; s++) segment_end[s] = int'(info[5 + s]);
+    if (info[5 + n_segments] != 0) lanes = int'(info[5 + n_segments]);
 
     // packet table
     index = 0;
     for (int p = 0; p < n_packets; p++) begin
+      hold_until_ns[p] = 0.0;
+      hold_from_beat[p] = 0;
+      packet_head_ns[p] = 0.0;
+      packet_end_ns[p] = 0.0;
       pkt_start[p] = index;
       pkt_load[p] = beats[index][0];
       pkt_len[p] = beats[index][0] ? 1 + int'(beats[index][55:48]) : 4;
@@ -204,7 +216,9 @@ module rse_tb;
 
   entry_t sb_queue [$];
   int sb_pending = 0;
-  int sb_last_set = 0;
+  int sb_last_rank = 0;
+  int set_rank [MaxSets] = '{0, 1, 2, 3};
+  bit set_applied [MaxSets] = '{0, 0, 0, 0};
   int phase_mask = 1;
   longint cycle = 0;
 
@@ -213,6 +227,11 @@ module rse_tb;
   int drv_limit = 0;
   int drv_gap = 0;
   int resume_point = -1;
+  real hold_until_ns [MaxPackets];
+  int hold_from_beat [MaxPackets];
+  int aim_from = MaxPackets;
+  real packet_head_ns [MaxPackets];
+  real packet_end_ns [MaxPackets];
   int ready_low_run = 0;
   bit checks_on = 1'b0;
   bit expect_no_ready = 1'b1;
@@ -245,6 +264,9 @@ module rse_tb;
   int docs_accepted = 0;
   int results_seen = 0;
   longint header_cycle [MaxDocs];
+  real header_ns [MaxDocs];
+  int header_low_run [MaxDocs];
+  int low_watch = -1;
   longint result_cycle [MaxDocs];
   int result_order [MaxDocs];
 
@@ -256,7 +278,7 @@ module rse_tb;
     bit passes;
     if (pkt_load[pkt]) begin
       exp_loads++;
-      if (int'(beats[pkt_start[pkt]][19:16]) >= Lanes) exp_error = 1'b1;
+      if (int'(beats[pkt_start[pkt]][19:16]) >= lanes) exp_error = 1'b1;
       if (resume_point < 0) resume_point = pkt;
       return;
     end
@@ -272,6 +294,9 @@ module rse_tb;
     end
     sb_queue.push_back('{doc, mask});
     header_cycle[doc] = cycle;
+    header_ns[doc] = $realtime;
+    header_low_run[doc] = 0;
+    low_watch = doc;
     if (docs_accepted == 0) first_header_ns = $realtime;
     docs_accepted++;
     exp_docs_in++;
@@ -302,12 +327,14 @@ module rse_tb;
     last_result_ns = $realtime;
     result_order[results_seen] = head.doc;
     results_seen++;
+    // a set applied earlier than the last one matched is no longer allowed
     matched = -1;
     wanted = "";
-    for (int s = sb_last_set; s < MaxSets; s++) begin
-      if (head.mask[s]) begin
+    for (int s = 0; s < MaxSets; s++) begin
+      if (head.mask[s] && set_rank[s] >= sb_last_rank) begin
         wanted = {wanted, $sformatf(" set %0d score %08x", s, expect_score(head.doc, s))};
-        if (matched < 0 && data[31:0] == expect_score(head.doc, s)) matched = s;
+        if (data[31:0] == expect_score(head.doc, s) && (matched < 0 || set_rank[s] < set_rank[matched]))
+          matched = s;
       end
     end
     if (data[63:32] != doc_id(head.doc))
@@ -317,7 +344,7 @@ module rse_tb;
       fail($sformatf("result %0d: document %0d id %08x expected%s, seen %s", results_seen - 1,
                      head.doc, doc_id(head.doc), wanted, seen));
     else begin
-      sb_last_set = matched;
+      sb_last_rank = set_rank[matched];
       set_matches[matched]++;
     end
   endtask
@@ -349,6 +376,12 @@ module rse_tb;
   task automatic sample_ports();
     bit live;
     live = checks_on && rst_n && rst_high_cycles > 6;
+
+    // doc_ready low from the edge after a header on shows that the input buffer is full
+    if (low_watch >= 0) begin
+      if (doc_ready) low_watch = -1;
+      else header_low_run[low_watch]++;
+    end
 
     if (!rst_n) begin
       rst_low_cycles++;
@@ -400,20 +433,31 @@ module rse_tb;
   endtask
 
   task automatic beat_taken();
-    if (drv_beat == 0) header_taken(drv_next);
+    if (drv_beat == 0) begin
+      packet_head_ns[drv_next] = $realtime;
+      header_taken(drv_next);
+    end
     drv_beat++;
     if (drv_beat == pkt_len[drv_next]) begin
+      packet_end_ns[drv_next] = $realtime;
       drv_next++;
       drv_beat = 0;
     end
   endtask
+
+  // a beat that is held is offered from the first edge at or after its release
+  function automatic bit held();
+    if (drv_beat == 0 && drv_next >= aim_from && !pkt_load[drv_next]) return 1'b1;
+    return drv_beat >= hold_from_beat[drv_next]
+        && $realtime - DriveSkew + period_ns < hold_until_ns[drv_next];
+  endfunction
 
   task automatic drive_ports();
     if (!rst_n || !checks_on) begin
       doc_valid = 1'b0;
     end else if (doc_valid && !doc_ready_seen) begin
       doc_valid = 1'b1;
-    end else if (drv_next < drv_limit && $urandom_range(99) >= drv_gap) begin
+    end else if (drv_next < drv_limit && !held() && $urandom_range(99) >= drv_gap) begin
       doc_valid = 1'b1;
       doc_data = beats[pkt_start[drv_next] + drv_beat];
     end else begin
@@ -448,6 +492,8 @@ module rse_tb;
   // apb
   bit apb_grace = 1'b1;
   int presetn_low_cycles = 0;
+  real apb_done_ns = 0.0;
+  int apply_widen = 0;
 
   always @(posedge pclk) begin
     if (!presetn) begin
@@ -484,7 +530,14 @@ module rse_tb;
     end
     rdata = apb_prdata;
     error = apb_pslverr;
+    apb_done_ns = $realtime;
     if ($isunknown({error, rdata})) fail($sformatf("unknown APB response at address %03x", address));
+
+    // headers taken from this edge on may carry the set being applied
+    if (write && address == Ctrl && wdata[0] && !error && apply_widen != 0) begin
+      phase_mask |= apply_widen;
+      apply_widen = 0;
+    end
     @(negedge pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -562,18 +615,33 @@ module rse_tb;
     finish_run();
   endtask
 
+  // a set applied again ranks after every other set applied so far
+  task automatic promote_set(input int set);
+    foreach (set_rank[s])
+      if (s != set && set_applied[s] && set_rank[s] >= set_rank[set]) set_rank[set] = set_rank[s] + 1;
+    set_applied[set] = 1'b1;
+  endtask
+
+  // documents whose header was taken after the given time must carry the given sets
+  task automatic narrow_after(input real time_ns, input int mask);
+    foreach (sb_queue[i])
+      if (header_ns[sb_queue[i].doc] > time_ns) sb_queue[i].mask = mask;
+    phase_mask = mask;
+  endtask
+
   // writes the set, applies it and waits for CTRL.APPLY to clear; documents taken
   // meanwhile may carry either set
-  task automatic apply_set(input int set, input bit write = 1'b1);
+  task automatic apply_set(input int set, input bit write = 1'b1, input bit check = 1'b1);
     logic [31:0] data;
     if (write) begin
       write_set(set);
-      check_set(set);
+      if (check) check_set(set);
     end
     apb_read(Status, data);
     if (!data[0]) fail("STATUS bit 0 is clear after the shadow set was written");
     @(negedge clk);
     phase_mask = phase_mask | (1 << set);
+    promote_set(set);
     expect_no_ready = 1'b0;
     apb_write(Ctrl, 32'h1);
     poll_ctrl(0, "APPLY");
@@ -683,11 +751,14 @@ module rse_tb;
     end
   endtask
 
-  task automatic start_up(input int set);
+  task automatic start_up(input int set, input real period = 0.0, input bit check = 1'b1);
     logic [31:0] data;
     bit error;
     rst_n = 1'b0;
     presetn = 1'b0;
+    apb_grace = 1'b1;
+    expect_no_ready = 1'b1;
+    if (period > 0.0) period_ns = period;
     repeat (6) @(posedge pclk);
     @(negedge pclk);
     presetn = 1'b1;
@@ -702,7 +773,7 @@ module rse_tb;
     if (!data[1]) fail($sformatf("STATUS %08x: the core does not report that it waits for a set",
                                  data));
     if (doc_ready) fail("doc_ready high before any set was applied");
-    apply_set(set);
+    apply_set(set, 1'b1, check);
   endtask
 
   task automatic finish_checks();
@@ -1060,6 +1131,398 @@ module rse_tb;
     check_counters("pruning with long stalls");
   endtask
 
+  task automatic send_packets(input int last);
+    @(negedge clk);
+    drv_limit = last;
+    while (drv_next < drv_limit) @(negedge clk);
+  endtask
+
+  // Headers are held until the last feature beat before them has been taken. The
+  // APPLY write starts in the first pclk cycle that follows such a beat within
+  // two clk edges, and that header is released so that it is offered two edges
+  // before the write completes, while the beat still waits for the beat FIFO.
+  // Other held headers are let go. Returns the packet of the aimed header.
+  task automatic apply_on_time(input int set, output int pkt);
+    real complete_ns;
+    aim_from = drv_next + 1;
+    forever begin
+      @(negedge pclk);
+      if (drv_beat == 0 && !doc_valid && !pkt_load[drv_next] && !pkt_load[drv_next - 1]
+          && packet_end_ns[drv_next - 1] > $realtime - 2.0 * period_ns)
+        break;
+      aim_from = drv_next + 1;
+    end
+    pkt = drv_next;
+    complete_ns = $realtime + 3 * PclkHalf;
+    hold_from_beat[pkt] = 0;
+    hold_until_ns[pkt] = complete_ns - 2 * period_ns + 0.01;
+    aim_from = MaxPackets;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = Ctrl;
+    apb_pwdata = 32'h1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    apb_done_ns = $realtime;
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0)
+      fail($sformatf("APPLY write: pready %0d pslverr %0d", apb_pready, apb_pslverr));
+    phase_mask |= 1 << set;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic run_apply_boundary();
+    int mark;
+    int last;
+    int current;
+    int next;
+    int pkt;
+    int doc;
+    int trials;
+    int hits;
+    int long_hits;
+    real written_ns;
+
+    start_up(0);
+    drv_gap = 0;
+    send_until(0);
+
+    // a header taken with no slot free is still in the document input at the apply
+    sink_mode = 3;
+    mark = docs_accepted;
+    @(negedge clk);
+    drv_limit = segment_end[1];
+    wait_queue_full(400);
+    last = docs_accepted - 1;
+    $display("apply_boundary: %0d headers taken behind the held result port", docs_accepted - mark);
+    if (docs_accepted - mark < Slots + 1)
+      fail($sformatf("%0d headers taken behind the held result port, expected more than the %0d slots",
+                     docs_accepted - mark, Slots));
+    while (cycle < header_cycle[last] + 3400) @(negedge clk);
+    write_set(1);
+    promote_set(1);
+    apply_widen = 2;
+    apb_write(Ctrl, 32'h1);
+    sink_mode = 0;
+    poll_ctrl(0, "APPLY");
+    narrow_after(apb_done_ns, 2);
+    send_until(1);
+    finish_checks();
+    check_counters("apply behind a held result port");
+
+    // Full input rate, one APPLY write per trial aimed at a header. A hit is that
+    // header taken one or two edges before the write completes with doc_ready
+    // low after it, so the input buffer still holds the last feature beat of the
+    // document before. A long hit keeps doc_ready low for 16 edges, until after
+    // the request has reached the core.
+    current = 1;
+    trials = 0;
+    hits = 0;
+    long_hits = 0;
+    while (drv_next + 60 < segment_end[2]) begin
+      next = 1 - current;
+      @(negedge clk);
+      drv_limit = drv_next + 1;
+      while (drv_next < drv_limit) @(negedge clk);
+      write_set(next, 0, 7);
+      drv_limit = segment_end[2];
+      clk_cycles($urandom_range(40, 160));
+      promote_set(next);
+      apply_on_time(next, pkt);
+      doc = pkt_doc[pkt];
+      written_ns = apb_done_ns;
+      poll_ctrl(0, "APPLY");
+      narrow_after(apb_done_ns, 1 << next);
+      trials++;
+      if (packet_head_ns[pkt] != 0.0 && header_ns[doc] < written_ns
+          && header_ns[doc] > written_ns - 2.0 * period_ns - 0.02 && header_low_run[doc] > 0) begin
+        hits++;
+        if (header_low_run[doc] >= 16) long_hits++;
+      end
+      current = next;
+    end
+    send_until(2);
+    finish_checks();
+    check_counters("applies at full input rate");
+    $display("apply_boundary: %0d applies at full input rate, %0d with a header taken one or two edges before the write completed and the input buffer full, %0d of them full for 16 edges",
+             trials, hits, long_hits);
+    if (hits < 10) fail($sformatf("only %0d of %0d applies reached the boundary case", hits, trials));
+  endtask
+
+  task automatic run_power_up();
+    logic [31:0] data;
+    string order;
+    int core_late;
+    int apb_late;
+    int pre_reset;
+    int seed;
+    real release_ns;
+
+    if (!$value$plusargs("reset_order=%s", order)) begin
+      case ($urandom_range(3))
+        0, 1: order = "together";
+        2: order = "core_first";
+        default: order = "apb_first";
+      endcase
+    end
+    core_late = 0;
+    apb_late = 0;
+    case (order)
+      "together": ;
+      "core_first": apb_late = $urandom_range(1, 40);
+      "apb_first": core_late = $urandom_range(1, 40);
+      default: begin
+        fail($sformatf("unknown reset order '%s'", order));
+        finish_run();
+      end
+    endcase
+    if (!$value$plusargs("pre_reset_cycles=%d", pre_reset))
+      pre_reset = $urandom_range(1) == 0 ? 0 : $urandom_range(1, 40);
+    // Three times in four the first release falls in the first 0.4 ns after the
+    // pclk edge, where the core can leave its reset and take a request before
+    // the APB side's registered reset has reached it.
+    if (!$value$plusargs("release_ns=%f", release_ns))
+      release_ns = $urandom_range(3) != 0 ? $urandom_range(50, 400) / 1000.0
+                                         : $urandom_range(400, 4950) / 1000.0;
+    if (!$value$plusargs("verilator+seed+%d", seed)) seed = 0;
+    $display("power_up: seed %0d, %0d clk cycles before both resets fall, first release %0.3f ns after the third pclk edge, rst_n %0d and presetn %0d pclk cycles after that",
+             seed, pre_reset, release_ns, core_late, apb_late);
+
+    // Every flip-flop starts random and runs so until both resets fall. The
+    // hand-off assertion is off until the core reset has passed.
+    if (pre_reset > 0) begin
+      $assertoff(0, dut);
+      rst_n = 1'b1;
+      presetn = 1'b1;
+      repeat (pre_reset) @(negedge clk);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+    end
+
+    // low for exactly three pclk edges, released at any point of the next cycle,
+    // with one document offered from the core's release on and nothing on APB
+    repeat (3) @(posedge pclk);
+    $asserton(0, dut);
+    checks_on = 1'b1;
+    drv_limit = 1;
+    #(release_ns);
+    fork
+      begin
+        repeat (core_late) @(posedge pclk);
+        if (core_late > 0) #(release_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (apb_late) @(posedge pclk);
+        if (apb_late > 0) #(release_ns);
+        presetn = 1'b1;
+      end
+    join
+
+    clk_cycles(3000);
+    apb_grace = 1'b0;
+    if (docs_accepted != 0) fail("a document was taken before any set was applied");
+    apb_read(Status, data);
+    if (data != 32'h3)
+      fail($sformatf("STATUS %08x after power-up with no set applied, expected 00000003", data));
+    apb_expect(Ctrl, 32'h0, "CTRL after power-up");
+
+    apply_set(0);
+    send_until(0);
+    finish_checks();
+    check_counters("after power-up");
+  endtask
+
+  // A trial: set 0 in use, a load to lane 15 open, set 1 applied and withdrawn by
+  // an APB reset, and the first access after the reset applies the set in
+  // new_set or, with snapshot_variant, takes a snapshot. The APPLY write completes
+  // phase of a clk period after a clk edge, and the open load ends delay clk
+  // edges later, so the drain ends in every cycle around the withdrawal.
+  bit model_loaded = 1'b0;
+  real last_clk_rise_ns = 0.0;
+
+  always @(posedge clk) last_clk_rise_ns = $realtime;
+
+  // Returns at the pclk falling edge, of the next 16, from which a transfer
+  // started at once completes nearest to phase (0 to 1) of a clk period after a
+  // clk rising edge. At 2 ns only two phases occur, so two targets share each.
+  task automatic wait_clk_phase(input real phase);
+    real offset;
+    real best;
+    int wait_edges;
+    @(negedge pclk);
+    best = 1.0;
+    wait_edges = 0;
+    for (int k = 0; k < 16; k++) begin
+      offset = ($realtime + 2 * PclkHalf * k + 3 * PclkHalf - last_clk_rise_ns) / period_ns;
+      offset = offset - $floor(offset) - phase;
+      if (offset > 0.5) offset -= 1.0;
+      if (offset < -0.5) offset += 1.0;
+      if (offset < 0.0) offset = -offset;
+      if (offset < best) begin
+        best = offset;
+        wait_edges = k;
+      end
+    end
+    repeat (wait_edges) @(negedge pclk);
+  endtask
+
+  task automatic apb_reset_trial(input int base, input real period, input real phase,
+                                 input int delay, input bit snapshot_variant, input int new_set);
+    logic [31:0] data;
+    bit error;
+    real written_ns;
+    real rewritten_ns;
+    real done_ns;
+    string where;
+
+    where = $sformatf("trial at %0.4f ns, phase %0.2f, load %0d edges after APPLY", period, phase,
+                      delay);
+    start_up(0, period, 1'b0);
+    if (!model_loaded) begin
+      send_until(0);
+      model_loaded = 1'b1;
+    end
+
+    // the trial's packets are sent again after each core reset
+    for (int p = base; p < base + 10; p++) begin
+      hold_until_ns[p] = 0.0;
+      hold_from_beat[p] = 0;
+      packet_head_ns[p] = 0.0;
+      packet_end_ns[p] = 0.0;
+    end
+    @(negedge clk);
+    drv_next = base;
+    drv_limit = base;
+
+    // with a snapshot between two pairs of documents, its counts are out of date
+    send_packets(base + 2);
+    wait_results(40);
+    if (snapshot_variant) check_counters(where);
+    send_packets(base + 4);
+    wait_results(40);
+
+    hold_from_beat[base + 4] = 1;
+    hold_until_ns[base + 4] = Forever;
+    hold_from_beat[base + 5] = 1;
+    hold_until_ns[base + 5] = Forever;
+    @(negedge clk);
+    drv_limit = base + 6;
+    while (packet_head_ns[base + 4] == 0.0) @(negedge clk);
+    write_set(1);
+    promote_set(1);
+    wait_clk_phase(phase);
+    apb(1'b1, Ctrl, 32'h1, data, error, 1'b1);
+    if (error) fail($sformatf("%s: APPLY write refused", where));
+    written_ns = apb_done_ns;
+    hold_until_ns[base + 4] = written_ns + (delay - 1) * period_ns + 0.01;
+
+    fork
+      begin
+        while (packet_head_ns[base + 5] == 0.0) @(negedge clk);
+        hold_until_ns[base + 5] = packet_head_ns[base + 5] + 149 * period_ns + 0.01;
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        apb_reset(3);
+        if (snapshot_variant) begin
+          apb(1'b1, Ctrl, 32'h2, data, error, 1'b1);
+        end else if (new_set == 2) begin
+          promote_set(2);
+          apb(1'b1, Ctrl, 32'h1, data, error, 1'b1);
+        end else begin
+          apb(1'b1, param_address(0), params[new_set * 16], data, error, 1'b1);
+          apb_grace = 1'b0;
+          write_set(new_set, 1, 15);
+          promote_set(new_set);
+          apb(1'b1, Ctrl, 32'h1, data, error);
+        end
+        rewritten_ns = apb_done_ns;
+        apb_grace = 1'b0;
+        if (error) fail($sformatf("%s: first write after presetn refused", where));
+      end
+    join
+
+    poll_ctrl(snapshot_variant ? 1 : 0, snapshot_variant ? "SNAPSHOT" : "APPLY");
+    done_ns = apb_done_ns;
+    if (snapshot_variant) begin
+      apb_read(Status, data);
+      if (data[2] != exp_error)
+        fail($sformatf("%s: STATUS model error %0d, expected %0d", where, data[2], exp_error));
+      apb_expect(DocsIn, exp_docs_in, {where, ": DOCS_IN"});
+      apb_expect(DocsBm25Drop, exp_bm25_drop, {where, ": DOCS_BM25_DROP"});
+      apb_expect(ResultsOut, exp_results, {where, ": RESULTS_OUT"});
+      apb_read(ModelLoads, data);
+      // the second load may still wait for its header to be framed
+      if (data != exp_loads && data != exp_loads - 1)
+        fail($sformatf("%s: MODEL_LOADS %0d, expected %0d or %0d", where, data, exp_loads - 1,
+                       exp_loads));
+      phase_mask = 3;
+    end else begin
+      // a load whose header was taken before the second write is an earlier packet
+      if (packet_head_ns[base + 5] < rewritten_ns
+          && (packet_end_ns[base + 5] == 0.0 || packet_end_ns[base + 5] > done_ns))
+        fail($sformatf("%s: APPLY reads 0 while an earlier model load is still open", where));
+      narrow_after(done_ns, 1 << new_set);
+    end
+    send_packets(base + 10);
+    wait_results(40);
+    if (!snapshot_variant) check_counters(where);
+  endtask
+
+  task automatic run_apb_reset_trials(input bit snapshot_variant);
+    real periods [3] = '{0.8889, 0.933, 2.0};
+    int blocks;
+    int trials;
+
+    blocks = (n_packets - segment_end[0]) / 10;
+    for (int p = segment_end[0]; p < segment_end[0] + 10 * blocks; p++)
+      if (pkt_load[p] != ((p - segment_end[0]) % 10 == 4 || (p - segment_end[0]) % 10 == 5)) begin
+        fail($sformatf("packet %0d does not follow the trial layout", p));
+        finish_run();
+      end
+    trials = 0;
+    // A 2 ns core clock, inside the allowed ratio to pclk, widens the window in
+    // which a withdrawn apply meets the next request.
+    foreach (periods[k]) begin
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        for (int delay = 8; delay <= 55; delay++) begin
+          apb_reset_trial(segment_end[0] + 10 * (trials % blocks), periods[k], quarter / 4.0, delay,
+                          snapshot_variant, 2);
+          trials++;
+        end
+      end
+    end
+    if (!snapshot_variant) begin
+      for (int k = 0; k < 2; k++) begin
+        for (int delay = 8; delay <= 55; delay += 4) begin
+          apb_reset_trial(segment_end[0] + 10 * (trials % blocks), periods[k],
+                          $urandom_range(3) / 4.0, delay, 1'b0, 3);
+          trials++;
+        end
+      end
+    end
+    $display("%s: %0d trials, results under sets 0 to 3: %0d %0d %0d %0d", test_name, trials,
+             set_matches[0], set_matches[1], set_matches[2], set_matches[3]);
+  endtask
+
+  task automatic run_lanes();
+    if (test_name != $sformatf("lanes_%0d", lanes))
+      fail($sformatf("case of test %s is written for %0d lanes", test_name, lanes));
+    start_up(0);
+    send_until(0);
+    finish_checks();
+    check_counters($sformatf("every lane of %0d loaded", lanes));
+    send_until(1);
+    finish_checks();
+    if (!exp_error) fail("no load of the case names a missing lane");
+    check_counters("loads past the last lane");
+  endtask
+
   // top
   initial begin : scenario
     int seed;
@@ -1080,6 +1543,11 @@ module rse_tb;
       "apb_reset": run_apb_reset();
       "load_order": run_load_order();
       "prune": run_prune();
+      "apply_boundary": run_apply_boundary();
+      "power_up": run_power_up();
+      "apb_reset_apply": run_apb_reset_trials(1'b0);
+      "apb_reset_snapshot": run_apb_reset_trials(1'b1);
+      "lanes_12", "lanes_6": run_lanes();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     $display("test %s: %0d documents taken, %0d results checked, %0d cycles", test_name,
@@ -1089,7 +1557,11 @@ module rse_tb;
 
   initial begin : watchdog
     real timeout_us;
-    if (!$value$plusargs("timeout_us=%f", timeout_us)) timeout_us = 100.0;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "";
+    if (!$value$plusargs("timeout_us=%f", timeout_us))
+      timeout_us = (name == "apb_reset_apply" || name == "apb_reset_snapshot") ? 2000.0
+                 : name == "apply_boundary" ? 200.0 : 100.0;
     #(timeout_us * 1000.0);
     $display("BENCH FAIL watchdog: test %s still running after %0.1f us (%0d documents taken, %0d results)",
              test_name, timeout_us, docs_accepted, results_seen);

@@ -12,7 +12,7 @@ Each test of `tb/rse_tb.sv` reads four files, which `$readmemh` loads:
 | `TEST_beats.hex` | the beats of the document port in order, model-load and document packets, 256 bits a line |
 | `TEST_expect.hex` | four lines per document, one for each parameter set: bit 36 model error, bits 35:32 outcome, bits 31:0 running score |
 | `TEST_params.hex` | sixteen words per parameter set: IDF[0..7], K1, B, AVGDL, BM25_THRESHOLD, STAGE_THRESHOLD[0..3] |
-| `TEST_info.hex` | beat, packet, document, set and segment counts, then the packet index at which each segment ends |
+| `TEST_info.hex` | beat, packet, document, set and segment counts, then the packet index at which each segment ends, then the lane count where it is not 8 |
 
 The outcome is 0 for a result, 1 for a BM25 drop and 2 + p for a drop at
 stage p. The testbench chooses at run time which parameter set applies to each
