@@ -271,7 +271,11 @@ buffers and keeps the earliest arrival within it (forest-route-8: leads of
 42.8 to 64.2 ps routed). The ECO stage then delays the leaves of capture
 registers that still miss, one buffer for each 20 ps of the miss, where the
 paths that they launch allow it, and never a leaf of port registers, whose
-spread about their mean the port budgets rely on.
+spread about their mean the port budgets rely on. A last stage on the routed
+ECO database swaps the cells of the worst setup paths to a faster flavour of
+the same footprint until setup has 10 ps, undoing any swap that takes hold
+below 5 ps. No wire moves, so the partition's views stay those of the ECO
+database, and its database is the partition's final result.
 
 Feature-queue port budget
 -------------------------

@@ -505,3 +505,25 @@ will be needed.
      - 0 router markers
      - 27,391 (sign-off)
      - 17,662 um2 die
+   * - `cluster-cts-10 <cluster-cts-10.rst>`_
+     - ba3fb15 (release clone)
+     - rse_cluster
+     - global route; stopped by the gate (setup and hold)
+     - -49.2 (global route)
+     - -152.6
+     - -22.6 (global route)
+     - 0
+     - not routed
+     - 53,853
+     - 106,010 um2 die
+   * - `cluster-cts-11 <cluster-cts-11.rst>`_
+     - 6f37d87 with clock wires repeated every 35 um
+     - rse_cluster
+     - global route; stopped by the clock report (u_forest3 +37.5 ps SS, +45.2 ps FF)
+     - -20.4 (global route)
+     - -20.4
+     - +5.1 (global route)
+     - 0
+     - not routed
+     - 54,544
+     - 106,010 um2 die

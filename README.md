@@ -45,18 +45,36 @@ tree in the ECO stage, with no figure from an earlier result as an input
 clock showed long tree wires extracting slower than the tree stage's
 estimate, which moved a partition's clock 39 ps and made its setup misses,
 and the ECO stage's late edits are the fix (design review, findings of the
-first release 1.1 run). signoff/pending is empty.
-Release 1.2 is in progress and not yet released. Its top builds the clock
-tree for its routed wires: a repeater at least every 50 um, tree nets above
-the leaves on M5 to M7, the tree stage's estimate at the platform's own
-clock figure, and the window judged at global route, where a miss stops the
-build. Partition outputs are isolated at placement, and the ECO stage reads
-the constraints again on the routed parasitics and repairs input hold 5 ps
-past the budget. On that flow the routed top met every partition window
-(-19.8 to +23.4 ps) and every partition load (at most 5.58 fF) before its
-ECO stage, which then added 92 cells where release 1.1's added 787
-([runs/cluster-route-9](runs/cluster-route-9.rst)); its routed ECO result,
-sign-off and the release run are open.
+first release 1.1 run).
+
+**The design as it stands is not signed off.** Release 1.2 changes the RTL,
+the partition's constraints and the flow, and has not been laid out and
+signed off at both levels yet. Its RTL fixes four defects of release 1.1,
+each with a bench test that fails on the earlier RTL (design review, defects
+in release 1.1's RTL and constraints): the apply boundary now lies at the
+port, the core takes no parameter request before the APB side has left its
+reset, a withdrawn apply never gives an acknowledge, and the partition's lane
+count lives in one package (`rse_forest_pkg`) that the model loader reads too.
+The partition's constraints now derate the SRAMs' setup and hold checks by
+10% as the top's do. On that design the partition is signed off
+(`SIGNOFF PASS rse_forest`, 28 checks, setup +10.8 ps, hold +8.2 ps at
+forest-route-9, after a new flavour swap stage on the routed ECO database,
+[runs/forest-route-9](runs/forest-route-9.rst)). The top's first clean build
+stopped at its global-route gate with setup -49.2 ps and hold -22.6 ps on a
+few endpoints, because its register tree spread over 140.6 ps
+([runs/cluster-cts-10](runs/cluster-cts-10.rst)). With clock wires repeated
+every 35 um, timing was inside the gate (setup -20.4 ps, hold +5.1 ps) but
+`u_forest3` lay +37.5 ps from the top's registers at its ports against 30 ps
+([runs/cluster-cts-11](runs/cluster-cts-11.rst)). Both runs show the tree
+stage trimming from an estimate that global route moves by 30 to 50 ps, so
+the top's routing, sign-off, flat timing and own checks are open. Release 1.2's top builds the clock tree
+for its routed wires (a repeater at least every 50 um, tree nets above the
+leaves on M5 to M7, the window judged at global route), isolates the
+partition outputs at placement and repairs input hold against the routed
+reference in its ECO stage; an earlier build of that flow met every
+partition window and load before its ECO stage
+([runs/cluster-route-9](runs/cluster-route-9.rst)). signoff/pending lists
+the top's build as open.
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
@@ -105,7 +123,7 @@ docutils (`.ci/run` installs the Python packages).
     make cluster-budgets    # those figures against the partition's budgets and input transition limit
     make cluster-loads      # load on every partition output in the routed top against the partition's set_load
     make scan-shift-forest scan-shift-cluster   # scan shift through every chain
-    tb/run.sh               # the ten testbench runs in Verilator
+    tb/run.sh               # the sixteen testbench runs in Verilator (make test runs them too)
     scripts/xcheck.sh       # four-state reset simulation in Icarus
 
 `build/` holds every result and is never committed. Stages rerun when the
