@@ -790,8 +790,11 @@ section's own.
      - Open. The taps are measured and trimmed again after the second
        repeat pass, and a late tap with no buffer left is seen in the
        stage's lines and the clock report, which stop the build before
-       detailed routing.
-     - cluster-cts-6, cluster-cts-8
+       detailed routing. The leaves have the same fault: the leaf trim and
+       the tap retrim both read the placement estimate, which global route
+       moved by 30 to 50 ps on some nets (a ``u_bm25`` leaf 52 ps later, and
+       ``u_forest3``'s tap 37 ps later).
+     - cluster-cts-6, cluster-cts-8, cluster-cts-10, cluster-cts-11
    * - P4
      - The ``rst_n`` budget carries 28.4 ps above its latest figure, not
        30, so a partition at -30 ps that the window accepts could miss it by

@@ -56,7 +56,9 @@ port, the core takes no parameter request before the APB side has left its
 reset, a withdrawn apply never gives an acknowledge, and the partition's lane
 count lives in one package (`rse_forest_pkg`) that the model loader reads too.
 The partition's constraints now derate the SRAMs' setup and hold checks by
-10% as the top's do. On that design the partition is signed off
+10% as the top's do. Release 1.1 carries all four defects, and its partition
+was signed off with the SRAM pins held to 50 ps of setup and hold where the
+plan budgets 55 ps. On that design the partition is signed off
 (`SIGNOFF PASS rse_forest`, 28 checks, setup +10.8 ps, hold +8.2 ps at
 forest-route-9, after a new flavour swap stage on the routed ECO database,
 [runs/forest-route-9](runs/forest-route-9.rst)). The top's first clean build
