@@ -80,9 +80,7 @@
       "+test=load_order",
       "+test=prune",
       "+test=apply_boundary",
-      "+test=power_up",
-      "+test=apb_reset_apply",
-      "+test=apb_reset_snapshot"
+      "+test=apb_reset_apply"
     ]
   },
   "spec": "doc/specification.rst",

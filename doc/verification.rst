@@ -500,6 +500,19 @@ as ``tb/run.sh`` does.
        clocked only in the ``DRAIN`` state or while ``scan_en`` is 1, so the
        divisor cannot change during a division in functional mode. The ten runs
        pass on a mutated copy.
+   * - Cluster 12, ``rse_param_sync.sv:66``, ``!request_sync`` stuck at 1 in
+       ``armed | !request_sync``
+     - Not caught. ``armed`` then follows the core's copy of ``presetn``
+       alone. The APB side withdraws its request at the third ``pclk`` edge
+       of a reset, before ``presetn`` can rise, and the core's ``presetn``
+       synchronizer has one stage more than its request synchronizer, so in
+       simulation the withdrawal always reaches the core first. The term
+       matters only when the request's crossing takes more than one ``clk``
+       period longer than that of ``presetn``, as a metastable first stage
+       can make it. A trial of ``power_up`` with the request's change delayed by 0.85 ns
+       (one ``clk`` period is the constraints' bound) passed 100 seeds on a
+       mutated copy and on the RTL alike, so no run reaches the case. That
+       trial was not kept in the testbench.
    * - Cluster 18, ``rse_counters.sv:33``, bit 18 of a counter stuck at 0 in
        the increment
      - Seen only after 2^18 counts of one counter, which no run of a few
@@ -751,10 +764,11 @@ Known weaknesses and checks not run
   and 151), because the defect needs the request register and three APB
   reset flops to power up at 1 and a release within about 0.5 ns after a
   ``pclk`` edge.
-- The sign-off bench runs one binary with one seed and no random power-up
-  state, so its ``power_up`` run cannot see the defect, and ``lanes_12`` and
-  ``lanes_6``, which need builds of their own, are not in its list. Both are
-  run by ``tb/run.sh`` alone.
+- The sign-off bench takes at most 12 runs of one binary, with no random
+  power-up state. Its list holds the ten earlier runs, ``apply_boundary`` and
+  ``apb_reset_apply``. ``power_up``, ``apb_reset_snapshot``, ``lanes_12`` and
+  ``lanes_6`` run in ``tb/run.sh`` alone (``make test-bench``), so the sign-off
+  command's coverage and mutants do not count them.
 - ``apb_reset_snapshot`` fails on the earlier RTL only at a 2 ns core clock:
   at 888.9 and 933 ps the stale acknowledge completes the new request after
   the core has already taken the new snapshot. ``apb_reset_apply`` fails on
