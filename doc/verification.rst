@@ -502,17 +502,17 @@ as ``tb/run.sh`` does.
        pass on a mutated copy.
    * - Cluster 12, ``rse_param_sync.sv:66``, ``!request_sync`` stuck at 1 in
        ``armed | !request_sync``
-     - Not caught. ``armed`` then follows the core's copy of ``presetn``
-       alone. The APB side withdraws its request at the third ``pclk`` edge
-       of a reset, before ``presetn`` can rise, and the core's ``presetn``
-       synchronizer has one stage more than its request synchronizer, so in
-       simulation the withdrawal always reaches the core first. The term
-       matters only when the request's crossing takes more than one ``clk``
-       period longer than that of ``presetn``, as a metastable first stage
-       can make it. A trial of ``power_up`` with the request's change delayed by 0.85 ns
-       (one ``clk`` period is the constraints' bound) passed 100 seeds on a
-       mutated copy and on the RTL alike, so no run reaches the case. That
-       trial was not kept in the testbench.
+     - Not caught. ``armed`` then follows the core's copy of ``presetn`` alone.
+       The APB side withdraws its request at the third ``pclk`` edge of a reset,
+       before ``presetn`` can rise, and the core's ``presetn`` synchronizer has
+       one stage more than its request synchronizer, so in simulation the
+       withdrawal always reaches the core first. The term matters only when the
+       request's crossing takes more than one ``clk`` period longer than that of
+       ``presetn``, as a metastable first stage can make it. A trial of
+       ``power_up`` with the request's change delayed by 0.85 ns (one ``clk``
+       period is the constraints' bound) passed 100 seeds on a mutated copy and
+       on the RTL alike, so no run reaches the case. That trial was not kept in
+       the testbench.
    * - Cluster 18, ``rse_counters.sv:33``, bit 18 of a counter stuck at 0 in
        the increment
      - Seen only after 2^18 counts of one counter, which no run of a few
