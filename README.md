@@ -58,7 +58,7 @@ count lives in one package (`rse_forest_pkg`) that the model loader reads too.
 The partition's constraints now derate the SRAMs' setup and hold checks by
 10% as the top's do. Release 1.1 carries all four defects, and its partition
 was signed off with the SRAM pins held to 50 ps of setup and hold where the
-plan budgets 55 ps. On that design the partition is signed off
+plan budgets 55 ps. On the changed design the partition is signed off
 (`SIGNOFF PASS rse_forest`, 28 checks, setup +10.8 ps, hold +8.2 ps at
 forest-route-9, after a new flavour swap stage on the routed ECO database,
 [runs/forest-route-9](runs/forest-route-9.rst)). The top's first clean build
@@ -69,8 +69,8 @@ every 35 um, timing was inside the gate (setup -20.4 ps, hold +5.1 ps) but
 `u_forest3` lay +37.5 ps from the top's registers at its ports against 30 ps
 ([runs/cluster-cts-11](runs/cluster-cts-11.rst)). Both runs show the tree
 stage trimming from an estimate that global route moves by 30 to 50 ps, so
-the top's routing, sign-off, flat timing and own checks are open. Release 1.2's top builds the clock tree
-for its routed wires (a repeater at least every 50 um, tree nets above the
+the top's routing, sign-off, flat timing and own checks are open. Release
+1.2's top builds the clock tree for its routed wires (a repeater at least every 50 um, tree nets above the
 leaves on M5 to M7, the window judged at global route), isolates the
 partition outputs at placement and repairs input hold against the routed
 reference in its ECO stage; an earlier build of that flow met every
