@@ -123,7 +123,7 @@ Top clock tree wires
 ~~~~~~~~~~~~~~~~~~~~
 
 The tree is built for the wires that it is routed with. No tree wire runs
-more than 50 um from its driver to a load without a repeater, and every
+more than 35 um from its driver to a load without a repeater, and every
 repeater is the tree's cell, BUFx12f_ASAP7_75t_L. The tree's nets above the
 leaves are routed on M5 to M7. Leaf nets reach register pins on M1 and may use every layer.
 The clock-tree stage estimates clock wires with the platform's own clock
@@ -148,16 +148,22 @@ distributed delay of about 0.38 r c L\ :sup:`2`, so 12% more resistance and
 capacitance move it by about 25%. Over an unshared branch of length D cut into
 stages of L, the drift is 0.25 x 0.38 r c D L, which is
 3.1 x 10\ :sup:`-4` ps/um\ :sup:`2` x D x L with M5's figures. For D = 330 um,
-stages of 165 um (rc1's two long wires) give 17 ps and stages of 50 um give
-5.2 ps. The model accounts for the two long wires alone. The registers at
-``u_forest1``'s ports moved about 42 ps against the partition's pin in rc1,
-the rest coming from the other wires and cells of the branch, so on the same
-ratio 50 um stages leave about 13 ps. Each repeater also charges its 50 um of
-wire beside the next repeater's 2.3 fF input, which adds about 0.8 ps a
-stage. The partition's own tap and delay chain are cells a few um apart and
-kept their delay within 3 ps in rc1. A stage of BUFx12f and 50 um takes
-about 25 to 30 ps at SS, so the register tree gets later, and the partition
-taps follow with later tap nets or longer delay chains.
+stages of 165 um (rc1's two long wires) give 17 ps, stages of 50 um give
+5.2 ps and stages of 35 um give 3.6 ps. The model accounts for the two long
+wires alone. The registers at ``u_forest1``'s ports moved about 42 ps against
+the partition's pin in rc1, the rest coming from the other wires and cells of
+the branch, so on the same ratio 50 um stages leave about 13 ps and 35 um
+stages about 9 ps. Each repeater also charges its stage of wire beside the
+next repeater's 2.3 fF input, which adds about 0.6 ps a stage at 35 um. The partition's own tap and delay chain are cells a few um apart and
+kept their delay within 3 ps in rc1. A stage of BUFx12f and 35 um takes
+about 18 to 25 ps at SS, so the register tree gets later, and the partition
+taps follow with later tap nets or longer delay chains. The shorter stage
+costs insertion: the registers' mean arrival at SS was 670 ps at global
+route with 35 um stages against 579 ps with 50 um stages (cluster-cts-11,
+cluster-cts-10). It also shortens the leaf wires that the leaf trim and
+useful skew estimate, and with 50 um stages that estimate was up to 43 ps
+short of the router's on a leaf driver's net, which gave setup -49.2 ps at
+global route against -20.4 ps with 35 um stages.
 
 The estimate matters as much as the length. With the mean of the
 platform's M5 to M7 figures (13.9 ohm/um), the global route's layer-aware
@@ -171,7 +177,7 @@ coupling, stopped global route with 1,738 overflowing edges in the spine
 (cluster-cts-5), and clock layers M6 and M7 alone did not converge either
 (cluster-cts-7), so the tree keeps the default rule and M5 to M7.
 
-The tree builder places its own buffers along the tree's wires every 50 um
+The tree builder places its own buffers along the tree's wires every 35 um
 and balances the tree with them. The stage then repeats the wires that are
 still longer twice: once after the tree builder, before the leaves are
 trimmed, and once after the partition and SRAM taps are hung, since
@@ -180,9 +186,18 @@ that it takes. The partition taps are then measured again and trimmed. A tap
 chosen before its wire was repeated can come out late with no delay buffer
 left to take out, and the trim then cannot correct it. The stage logs the
 longest driver-to-load distance above the leaves and on a leaf (FLW-0959).
-The window is judged before detailed routing by the own clock report at SS
-and FF, on the tree stage's database with the stage's estimate and on the
-global route's database with the router's layer-aware estimate.
+The global route stage trims the partition taps again on the router's
+layer-aware estimate, because the placement estimate that the tree stage
+trims them with put a tap up to 37 ps earlier than the router did
+(cluster-cts-11). A late partition first loses the delay buffers after its
+tap and then moves its own branch, the buffers between the partition's pin
+and the first shared tree net, one net up the tree at a time. An early
+partition gets delay buffers after its tap. Each edit is routed
+incrementally and kept only where it lowers the larger offset of SS and FF,
+and timing is repaired once more after the edits. The window is judged
+before detailed routing by the own clock report at SS and FF, on the tree
+stage's database with the stage's estimate and on the global route's
+database with the router's layer-aware estimate.
 
 Resets
 ------

@@ -116,15 +116,17 @@ export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
 # The tree builder places its own buffers along the tree's wires at this
 # distance (um) and balances the tree with them. Repeaters added afterwards
 # on a balanced tree left a tap late with no delay buffer to take out
-# (cluster-cts-8).
-export CTS_BUF_DISTANCE       = 50
+# (cluster-cts-8). At 50 um the leaf trim worked from a placement estimate
+# that global route moved by up to 50 ps on long leaf wires (setup -49.2 ps,
+# cluster-cts-10), and at 35 um setup came to -20.4 ps (cluster-cts-11).
+export CTS_BUF_DISTANCE       = 35
 export CLUSTER_BRANCH_CELL    = BUFx12f_ASAP7_75t_L
 export CLUSTER_DELAY_CELL     = BUFx4_ASAP7_75t_L
 export CLUSTER_TAP_REACH      = 40
 # The tree's nets above the leaves run on the clock routing layers with a
 # repeater at least every CLUSTER_CLOCK_MAX_WIRE um, and the tree stage
 # estimates them on those layers (plan, Top clock tree wires).
-export CLUSTER_CLOCK_MAX_WIRE = 50
+export CLUSTER_CLOCK_MAX_WIRE = 35
 export CLUSTER_FOREST_TAP_REACH = 120
 # A leaf net is delayed toward its setup misses only while every path that
 # its registers launch keeps this much slack (ps).
@@ -141,13 +143,14 @@ endif
 # slack after it and sign-off's on the routed top before the ECO stage:
 # +1.4 against -35.1 ps (cluster-route-2), and +1.0 against -35.2 ps on the
 # repeated tree (cluster-route-9).
+export CLUSTER_GRT_SETUP_MARGIN = 35
+export CLUSTER_GRT_HOLD_MARGIN  = 10
 ifneq ($(filter do-5%,$(MAKECMDGOALS)),)
-export SETUP_SLACK_MARGIN = 35
-export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = $(CLUSTER_GRT_SETUP_MARGIN)
+export HOLD_SLACK_MARGIN  = $(CLUSTER_GRT_HOLD_MARGIN)
 endif
 
 # global route
-export POST_GLOBAL_ROUTE_TCL   = $(CLUSTER_FLOW)/grt_review.tcl
 export CLUSTER_GRT_SETUP_FLOOR = -25
 export CLUSTER_GRT_HOLD_FLOOR  = -5
 

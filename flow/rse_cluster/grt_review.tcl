@@ -1,6 +1,17 @@
+set grt_database 5_1_grt_clock.odb
+source $::env(CLUSTER_FLOW)/grt_load.tcl
 source $::env(COMMON_FLOW)/stage_report.tcl
 
-# timing and clocks with global-route parasitics, after the stock repair,
+# the paths that the partition taps' moves changed, repaired as the stock
+# stage repairs
+estimate_parasitics -global_routing
+repair_timing -setup_margin $::env(CLUSTER_GRT_SETUP_MARGIN) -hold_margin $::env(CLUSTER_GRT_HOLD_MARGIN) \
+  -repair_tns 100 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# timing and clocks with global-route parasitics, after repair,
 # which the own clock report reads again from the SPEF
 estimate_parasitics -global_routing -spef_file $::env(REPORTS_DIR)/cluster_grt.spef
 stage_report $::env(REPORTS_DIR)/cluster_grt.rpt
@@ -19,3 +30,5 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   puts $channel [format "%s\t%.1f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
 }
 close $channel
+
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb

@@ -149,11 +149,15 @@ $(CLUSTER_OUT)/cts.ok: $(CLUSTER_RESULTS)/4_cts.odb
 # the router's layer-aware estimate (the stage's SPEF, the same RC at SS and
 # FF) and stops the build when a partition lies outside its window there.
 $(CLUSTER_STAMPS)/route: FORCE
-	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/grt_review.tcl flow/common/stage_report.tcl \
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/grt_review.tcl flow/rse_cluster/grt_clock.tcl flow/rse_cluster/grt_load.tcl \
+	  flow/rse_cluster/clock_tree.tcl flow/common/block_ports.tcl flow/common/stage_report.tcl \
 	  flow/rse_forest/route_gate.py
 
 $(CLUSTER_RESULTS)/5_1_grt.odb: $(CLUSTER_OUT)/cts.ok $(CLUSTER_STAMPS)/route
 	$(call timed,grt,$(CLUSTER_OUT)) $(CLUSTER_ORFS) do-5_1_grt
+	mv $@ $(CLUSTER_RESULTS)/5_1_grt_stock.odb
+	$(call timed,grt-clock,$(CLUSTER_OUT)) $(call CLUSTER_RUN,flow/rse_cluster/grt_clock.tcl,5_1_grt_clock)
+	$(call timed,grt-review,$(CLUSTER_OUT)) $(call CLUSTER_RUN,flow/rse_cluster/grt_review.tcl,5_1_grt_review)
 
 $(CLUSTER_OUT)/grt.ok: $(CLUSTER_RESULTS)/5_1_grt.odb
 	cp $(CLUSTER_REPORTS)/cluster_grt.rpt $(CLUSTER_OUT)/grt_report.rpt
