@@ -527,3 +527,14 @@ will be needed.
      - not routed
      - 54,544
      - 106,010 um2 die
+   * - `cluster-cts-12 <cluster-cts-12.rst>`_
+     - 9156091's global-route step on cluster-cts-11's tree
+     - rse_cluster
+     - global route; gate and clock report pass
+     - -1.6 (global route)
+     - -1.6
+     - +9.8 (global route)
+     - 0
+     - not routed
+     - 54,628
+     - 106,010 um2 die
