@@ -787,14 +787,18 @@ section's own.
        predicted, and the trim cannot take out a delay buffer that the
        chain does not have.
      - medium
-     - Open. The taps are measured and trimmed again after the second
-       repeat pass, and a late tap with no buffer left is seen in the
-       stage's lines and the clock report, which stop the build before
-       detailed routing. The leaves have the same fault: the leaf trim and
-       the tap retrim both read the placement estimate, which global route
-       moved by 30 to 50 ps on some nets (a ``u_bm25`` leaf 52 ps later, and
-       ``u_forest3``'s tap 37 ps later).
-     - cluster-cts-6, cluster-cts-8, cluster-cts-10, cluster-cts-11
+     - The leaves have the same fault: the leaf trim and the tap retrim
+       both read the placement estimate, which global route moved by 30 to
+       50 ps on some nets (a ``u_bm25`` leaf 52 ps later, and
+       ``u_forest3``'s tap 37 ps later). Tree wires are repeated every
+       35 um, which shortens the leaf wires that the estimate misjudges,
+       and after global route each partition tap is trimmed again on the
+       router's estimate, where a late tap can also move its own branch up
+       the tree. At global route the partitions then lay within 16.6 ps
+       and the clock report passed. The top's routed sign-off is still
+       open.
+     - cluster-cts-6, cluster-cts-8, cluster-cts-10, cluster-cts-11,
+       cluster-cts-12, release-1.2-rc1
    * - P4
      - The ``rst_n`` budget carries 28.4 ps above its latest figure, not
        30, so a partition at -30 ps that the window accepts could miss it by

@@ -663,10 +663,10 @@ left the tree stage at +2.2 ps (SS) and -2.9 ps (FF) and the routed top at
 -39.0 and -38.5 ps: the partition's pin kept its delay against the root,
 while the feature bus registers at its ports came 42 ps later, in two tree
 wires of 163 and 169 um. Release 1.1's ECO stage therefore trimmed each
-partition's chain again on the extracted tree. The tree is now built with
+partition's chain again on the extracted tree. The tree was then built with
 repeaters every 50 um and estimated at the platform's clock figure (see Top
-clock tree wires), and the window is judged at global route. On that tree
-the offsets held from the tree stage to the routed top, and the ECO stage no
+clock tree wires), and the window judged at global route. On that tree the
+offsets held from the tree stage to the routed top, and the ECO stage no
 longer trims the partitions (cluster-cts-9, cluster-route-9), in ps:
 
 =============  ===============  ===============  ===============
@@ -677,6 +677,22 @@ Instance       tree stage       global route     routed
 ``u_forest1``  +21.4 / -1.8     +25.9 / +12.8    +23.4 / +9.2
 ``u_forest2``  -10.8 / +6.5     -24.0 / -1.5     -19.8 / +2.9
 ``u_forest3``  +6.1 / +14.9     +1.7 / +13.4     +6.9 / +17.6
+=============  ===============  ===============  ===============
+
+The 35 um tree of the changed design put every partition late on the
+router's estimate, by up to 45.2 ps, although the tree stage had placed
+them within 19.1 ps. The taps are therefore trimmed again after global
+route (see Top clock tree wires), which left them within the window there
+(cluster-cts-11, cluster-cts-12), in ps:
+
+=============  ===============  ===============  ===============
+Instance       tree stage       global route     after the retrim
+               SS / FF          SS / FF          SS / FF
+=============  ===============  ===============  ===============
+``u_forest0``  +17.3 / +4.7     +16.8 / +16.6    -1.6 / +5.3
+``u_forest1``  +3.1 / -12.2     +10.9 / +9.2     -6.7 / -1.6
+``u_forest2``  +9.9 / +16.8     +9.2 / +18.4     -7.8 / +8.0
+``u_forest3``  +6.5 / +19.1     +37.5 / +45.2    -14.6 / +13.4
 =============  ===============  ===============  ===============
 
 Derivation from the top floorplan

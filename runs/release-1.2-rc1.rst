@@ -1,0 +1,71 @@
+release-1.2-rc1: make signoff of 9156091, stopped at the top's ECO stage
+=========================================================================
+
+``make signoff`` ran at commit 9156091 from 08:42 UTC on 2026-12-25 in the
+release clone, the locked limits beside it, at the pinned thread counts.
+The clone's build folder held the partition's build of forest-route-9 and
+the top's placement of cluster-cts-10, both made from earlier commits of
+the same content, so the stages reran by content: the partition's flavour
+stage (its views came out byte-identical) and the top from its clock tree
+on. The run is a candidate, not release 1.2.
+
+Partition. Lane 2 passed every step: ``SIGNOFF PASS rse_forest: 29
+passed`` with the release bars and the record within tolerance, setup
++10.8 ps, hold +8.2 ps, 104.55 mW, 27,391 cells, and the own checks
+(four-state reset, floorplan check, scan shift, clock report, SLVT share).
+
+Top up to detailed routing. The tree stage's report and the global-route
+lines were those of cluster-cts-12, to the digit: offsets after the retrim
+-16.6 to +12.5 ps, gate setup -1.6 ps and hold +9.8 ps, clock report PASS
+at SS and FF. Stage times: tree 1,013 s, global route 984 s, retrim 244 s,
+repair and review 147 s, detailed route 8,281 s (0 markers), final 418 s.
+
+Routed and extracted, the final stage read::
+
+    setup WC: worst slack -38.2 ps, tns -198.2 ps
+    hold WC: worst slack 1.2 ps, tns 0.0 ps
+    hold BC: worst slack -4.2 ps, tns -6.0 ps
+    clock clk WC: 10296 registers, insertion 644.2 mean, 610.9 to 762.6 ps, skew 151.7 ps
+    clock clk WC port registers: 600, 625.8 to 654.5 ps, skew 28.7 ps, 18.4 ps from the mean
+
+The ECO stage delayed six capture leaves (the worst miss -38.2 ps to
++6.7 ps) and isolated one partition input, and repair then left one
+endpoint::
+
+    [INFO FLW-0956] setup: 6 capture leaves delayed, 0 launch leaves advanced
+    final |  0 |  4 |  4 |  0 |  4 | +0.0% | -15.279 | -15.3 | -15.3 | 1 | u_result_output/u_data_gate/u_icg/ENA
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -15.28
+    worst slack min 10.02
+
+The miss is the clock-gating check of the result data's clock gate, from
+``res_ready``. On the final database, with the reference register that the
+tree stage chose, the path met by +1.5 ps::
+
+    445.0 1118.5 ^ input external delay
+     36.8 1155.3 ^ res_ready (in)
+     22.4 1177.7 ^ input355/Y (BUFx12f_ASAP7_75t_SL)
+     42.6 1220.2 ^ u_result_output/_138_/Y (OA21x2_ASAP7_75t_SL)
+      9.9 1230.1 ^ u_result_output/u_data_gate/u_icg/ENA (ICGx1_ASAP7_75t_R)
+    -75.3 1231.6   library setup time
+     1.5   slack (MET)
+
+The ECO stage counts the port delays from the register nearest the routed
+tree's mean, as sign-off does, and that register is about 17 ps later, so
+the same path misses by 15.3 ps. The gate's clock pin arrives at 443 ps at
+SS, 230 ps ahead of the registers, so an enable path has that much less
+time than a register path. The placement lost the rest: ``res_ready``
+enters on the south edge (y 0 um), its input buffer and the OR-AND gate
+stand 78 um north beside the result FIFO's pop logic in ``u_cascade``, and
+the gate's enable wire runs 55 um back south to the clock gate (y 23.8 um).
+The 11.9 fF that the OR-AND gate drives gives the enable a 75 ps edge and
+the check a 75 ps setup time. A trial on the final database that put the
+pop logic's load behind a buffer beside the OR-AND gate gained only 2.5 ps,
+because most of the load is the enable's own wire. The fix that the path
+calls for moves the input buffer and the OR-AND gate next to the pin and
+the clock gate, with the pop logic's load behind a buffer, in the ECO stage
+or by a placement constraint; it was not built in this session.
+
+Not reached when this record was written: the end of the ECO stage's
+routing (785 markers after its third pass), the top's sign-off, flat
+timing, the top's own checks and the hand-off views.

@@ -58,25 +58,30 @@ count lives in one package (`rse_forest_pkg`) that the model loader reads too.
 The partition's constraints now derate the SRAMs' setup and hold checks by
 10% as the top's do. Release 1.1 carries all four defects, and its partition
 was signed off with the SRAM pins held to 50 ps of setup and hold where the
-plan budgets 55 ps. On the changed design the partition is signed off
-(`SIGNOFF PASS rse_forest`, 28 checks, setup +10.8 ps, hold +8.2 ps at
-forest-route-9, after a new flavour swap stage on the routed ECO database,
-[runs/forest-route-9](runs/forest-route-9.rst)). The top's first clean build
-stopped at its global-route gate with setup -49.2 ps and hold -22.6 ps on a
-few endpoints, because its register tree spread over 140.6 ps
-([runs/cluster-cts-10](runs/cluster-cts-10.rst)). With clock wires repeated
-every 35 um, timing was inside the gate (setup -20.4 ps, hold +5.1 ps) but
-`u_forest3` lay +37.5 ps from the top's registers at its ports against 30 ps
-([runs/cluster-cts-11](runs/cluster-cts-11.rst)). Both runs show the tree
-stage trimming from an estimate that global route moves by 30 to 50 ps, so
-the top's routing, sign-off, flat timing and own checks are open. Release
-1.2's top builds the clock tree for its routed wires (a repeater at least every 50 um, tree nets above the
-leaves on M5 to M7, the window judged at global route), isolates the
-partition outputs at placement and repairs input hold against the routed
-reference in its ECO stage; an earlier build of that flow met every
-partition window and load before its ECO stage
-([runs/cluster-route-9](runs/cluster-route-9.rst)). signoff/pending lists
-the top's build as open.
+plan budgets 55 ps. On the changed design the partition is signed off with the release bars
+(`SIGNOFF PASS rse_forest`, 29 checks, setup +10.8 ps, hold +8.2 ps,
+104.55 mW, in the `make signoff` run of commit 9156091,
+[runs/release-1.2-rc1](runs/release-1.2-rc1.rst)). The top is not. Its
+clock tree took three attempts. The first clean build stopped at the
+global-route gate with setup -49.2 ps, its register tree trimmed on a
+placement estimate that global route moved by up to 50 ps
+([runs/cluster-cts-10](runs/cluster-cts-10.rst)). Clock wires repeated
+every 35 um brought timing inside the gate but left `u_forest3` +45.2 ps
+from the top's registers at its ports against 30 ps
+([runs/cluster-cts-11](runs/cluster-cts-11.rst)). With the partition taps
+trimmed again on the router's estimate after global route, the gate and the
+clock report pass (setup -1.6 ps, hold +9.8 ps, partitions -14.6 to
++13.4 ps, [runs/cluster-cts-12](runs/cluster-cts-12.rst)). That build
+routed with no marker, but after the ECO stage's repair one clock-gate
+enable from `res_ready` still missed setup by 15.3 ps, because placement
+put the port's input buffer and gate 78 um from the pin and 55 um from the
+clock gate (release-1.2-rc1). The top's sign-off, flat timing and own checks
+have not been run on the changed design, and signoff/pending lists the top's
+build as open. Release 1.2's top builds the clock tree for its routed wires
+(a repeater at least every 35 um, tree nets above the leaves on M5 to M7,
+the partition taps trimmed again and the window judged at global route),
+isolates the partition outputs at placement and repairs input hold against
+the routed reference in its ECO stage.
 Figures below come from the runs named beside them, recorded in
 [runs/](runs/README.rst) with their commits.
 
