@@ -119,6 +119,14 @@ end in the tree's cell, and useful skew delays leaf nets toward setup misses,
 leaving the port registers' leaves alone. The project's own clock report gives
 skew, insertion, clock-pin transition and the hold-buffer count at SS and FF.
 
+A clock gate's enable is checked at the gate's own clock pin, which lies
+about 230 ps ahead of the registers at SS, so an enable path has that much
+less time than a register path. The ECO stage spreads the cells of each
+enable path that still misses setup along the line from its start to the
+gate, with their other loads behind a buffer beside each. Placement had put
+``res_ready``'s input buffer and gate 78 um from the pin and 55 um from the
+result data's clock gate (release-1.2-rc1).
+
 Top clock tree wires
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -61,10 +61,15 @@ the gate's enable wire runs 55 um back south to the clock gate (y 23.8 um).
 The 11.9 fF that the OR-AND gate drives gives the enable a 75 ps edge and
 the check a 75 ps setup time. A trial on the final database that put the
 pop logic's load behind a buffer beside the OR-AND gate gained only 2.5 ps,
-because most of the load is the enable's own wire. The fix that the path
-calls for moves the input buffer and the OR-AND gate next to the pin and
-the clock gate, with the pop logic's load behind a buffer, in the ECO stage
-or by a placement constraint; it was not built in this session.
+because most of the load is the enable's own wire. A second trial spread
+the path's two cells along the line from the pin to the clock gate, each
+with its other loads behind a BUFx4 beside it: the enable met by +40.7 ps
+(setup time 63.4 ps), and the two moved branches, into the result FIFO's
+pop logic and ``u_result_output/taken``, by +11.3 and +8.6 ps. The ECO
+stage's late edits now make that move for every clock-gate enable that
+misses setup (``eco_late.tcl``, commit after this record's first version),
+which has been run only in that trial on the final database, not through
+the ECO stage, its routing and sign-off.
 
 Not reached when this record was written: the end of the ECO stage's
 routing (785 markers after its third pass), the top's sign-off, flat

@@ -432,3 +432,79 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 954 "$isolated partition inputs isolated from their drivers' other loads"
+
+# Clock gate enables that miss setup
+# A clock gate's enable is checked at the gate's own clock pin, about 230 ps
+# ahead of the registers at SS, so an enable path has that much less time
+# than a register path. In release-1.2-rc1 the enable of u_result_output's
+# gate from res_ready missed by 15.3 ps after repair: placement had put the
+# port's input buffer and the OR-AND gate beside the result FIFO's pop
+# logic, 78 um from the pin and 55 um from the clock gate. The cells of each
+# failing enable's worst path are spread along the line from its start to
+# the clock gate, and their other loads go behind a buffer beside each, so
+# that the long wires hang on the buffers. On rc1's final database this
+# took that enable from +1.5 to +40.7 ps.
+proc eco_point_location { pin } {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if { $inst ne "NULL" } {
+    set box [$inst getBBox]
+  } else {
+    set box [[[ord::get_db_block] findBTerm [get_full_name $pin]] getBBox]
+  }
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+set moved_enables 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } { continue }
+  set pin_name [$gate getName]/ENA
+  set slack [cluster_slack $pin_name]
+  if { $slack >= 0 } { continue }
+  set path [find_timing_paths -to [get_pins $pin_name] -path_delay max -group_path_count 1]
+  set start [get_property $path startpoint]
+  lassign [eco_point_location $start] x0 y0
+  set cells {}
+  foreach point [get_property $path points] {
+    set inst [sta::sta_to_db_inst [[get_property $point pin] instance]]
+    if { $inst eq "NULL" || $inst eq $gate || [string match SDFH* [[$inst getMaster] getName]] } { continue }
+    if { [lsearch -exact $cells $inst] < 0 } { lappend cells $inst }
+  }
+  set box [$gate getBBox]
+  set x1 [$box xMin]
+  set y1 [$box yMin]
+  set count [llength $cells]
+  set nets {}
+  for { set index 0 } { $index < $count } { incr index } {
+    set cell [lindex $cells $index]
+    set next [expr { $index + 1 < $count ? [lindex $cells [expr { $index + 1 }]] : $gate }]
+    set x [expr { $x0 + ($x1 - $x0) * ($index + 1) / ($count + 1) }]
+    set y [expr { $y0 + ($y1 - $y0) * ($index + 1) / ($count + 1) }]
+    $cell setLocation $x $y
+    foreach iterm [$cell getITerms] {
+      if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } { lappend nets [$iterm getNet] }
+    }
+    set output "NULL"
+    foreach iterm [$cell getITerms] {
+      if { [$iterm isOutputSignal] } { set output [$iterm getNet] }
+    }
+    if { $output eq "NULL" } { continue }
+    set others [lmap load [$output getITerms] {
+      expr { [$load isInputSignal] && [$load getInst] ne $next ? $load : [continue] } }]
+    if { ![llength $others] } { continue }
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CLUSTER_OUTPUT_BUFFER)] eco_enable_branch_${moved_enables}_$index]
+    set branch [odb::dbNet_create $block eco_enable_branch_net_${moved_enables}_$index]
+    foreach load $others {
+      $load disconnect
+      $load connect $branch
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $branch
+    $buffer setLocation [expr { $x + [[$cell getMaster] getWidth] }] $y
+    $buffer setPlacementStatus PLACED
+    lappend nets $branch
+  }
+  eco_late_estimate [lsort -unique $nets]
+  incr moved_enables
+  utl::info FLW 957 [format "%s: setup %.1f ps, %d cells of its worst path moved toward the clock gate, now %.1f ps" \
+    $pin_name $slack $count [cluster_slack $pin_name]]
+}
+utl::info FLW 957 "$moved_enables clock gate enables moved toward their gates"
