@@ -541,11 +541,11 @@ will be needed.
    * - `release-1.2-rc1 <release-1.2-rc1.rst>`_
      - 9156091 (release clone)
      - both
-     - partition: SIGNOFF PASS (release bars); top: ECO stage, one clock-gate enable at -15.3 ps after repair
-     - partition +10.8; top -38.2 routed, -15.3 after the ECO stage's repair (flow)
+     - partition: SIGNOFF PASS (release bars); top: ECO stage routed, one clock-gate enable missing setup
+     - partition +10.8; top -38.2 routed, -19.1 after the ECO stage (extracted, flow)
      - top -198.2 routed
-     - partition +8.2; top -4.2 routed, +10.0 after repair (flow)
+     - partition +8.2; top -4.2 routed, +5.4 after the ECO stage (flow)
      - 0
-     - partition 0; top 0 router markers before the ECO stage
-     - partition 27,391; top 54,628 before the ECO stage
+     - partition 0; top 0 router markers after the ECO stage
+     - partition 27,391; top 54,628 before the ECO stage, 153 added by it
      - 106,010 um2 die

@@ -71,6 +71,29 @@ misses setup (``eco_late.tcl``, commit after this record's first version),
 which has been run only in that trial on the final database, not through
 the ECO stage, its routing and sign-off.
 
-Not reached when this record was written: the end of the ECO stage's
-routing (785 markers after its third pass), the top's sign-off, flat
-timing, the top's own checks and the hand-off views.
+The ECO stage then routed 362 nets in 5,118 s with 0 markers (153 cells
+added, 20 resized, 5 moved), and read on its extracted result::
+
+    worst slack max -19.12
+    worst slack min 5.44
+
+Lane 3 passed at 13:23 UTC (16,849 s), since a build that ends with a
+known miss still passes its step. Lane 5 on the ECO database::
+
+    PASS  scan-shift-cluster  237 s
+    FAIL  flat-timing  302 s
+    FAIL  cluster-budgets  0 s
+    PASS  cluster-loads  19 s
+    PASS  clock-report-cluster  116 s
+    PASS  vt-share-cluster  1 s
+
+Flat timing of both netlists put the top's setup at -19.1 ps at SS with 23
+failing endpoints (TNS -206.2 ps), every instance met inside (+10.8 ps
+setup, +9.7 ps hold at FF), and one path out of ``u_forest0`` missed hold at
+FF by 0.1 ps. The budget check found the latest ``rst_n`` arrival at
+``u_forest1`` 262.0 ps and at ``u_forest2`` 202.4 ps against 180 ps, and the
+latest ``scan_in`` arrival at ``u_forest0`` and ``u_forest1`` 451.7 and
+461.0 ps against 444.4 ps. The routed clock report passed: partition offsets
++2.4, -9.0, -3.4 and -25.6 ps at SS and +7.8, -5.2, +10.8 and +4.4 ps at FF
+against 30 ps. The top's sign-off (lane 4) and the hand-off step had not
+ended when this record was written.
