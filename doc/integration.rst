@@ -460,8 +460,9 @@ These are release 1.1's results. The design after it, with the RTL fixes of
 the design review's defects D1 to D4 and the SRAM check derate of D5, is not
 signed off at both levels: its partition gives ``SIGNOFF PASS`` with the
 release bars (29 checks, release-1.2-rc1), and its top, routed in the same
-run, still missed setup by 15.3 ps at one clock-gate enable after its ECO
-stage's repair and has not been signed off, as ``signoff/pending`` states. The sign-off
+run, read setup -19.1 ps after its ECO stage and failed flat timing and
+the partition budget check, so it has not been signed off, as
+``signoff/pending`` states. The sign-off
 judges each level as given and does not judge flat timing or whether the budgets of the two levels
 match; the project's own flat timing and clock report cover those.
 Release 1.1 is commit 80f4ba4: ``make signoff`` from a clean checkout

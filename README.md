@@ -72,12 +72,16 @@ from the top's registers at its ports against 30 ps
 trimmed again on the router's estimate after global route, the gate and the
 clock report pass (setup -1.6 ps, hold +9.8 ps, partitions -14.6 to
 +13.4 ps, [runs/cluster-cts-12](runs/cluster-cts-12.rst)). That build
-routed with no marker, but after the ECO stage's repair one clock-gate
-enable from `res_ready` still missed setup by 15.3 ps, because placement
-put the port's input buffer and gate 78 um from the pin and 55 um from the
-clock gate (release-1.2-rc1). The top's sign-off, flat timing and own checks
-have not been run on the changed design, and signoff/pending lists the top's
-build as open. Release 1.2's top builds the clock tree for its routed wires
+routed with no marker and its routed clock report passes, but after the ECO
+stage the top read setup -19.1 ps: a clock-gate enable from `res_ready`,
+whose input buffer and gate placement put 78 um from the pin and 55 um from
+the clock gate, and in flat timing 22 more endpoints. Flat timing also
+found 0.1 ps of hold missing on one partition output, and the budget check
+found the partitions' `rst_n` and `scan_in` arriving later than their
+budgets (release-1.2-rc1). The ECO stage now moves such enable paths toward
+their clock gates, which has not yet been run through the stage. The top's
+sign-off has not ended on the changed design, and signoff/pending lists the
+top's build as open. Release 1.2's top builds the clock tree for its routed wires
 (a repeater at least every 35 um, tree nets above the leaves on M5 to M7,
 the partition taps trimmed again and the window judged at global route),
 isolates the partition outputs at placement and repairs input hold against
