@@ -95,5 +95,15 @@ FF by 0.1 ps. The budget check found the latest ``rst_n`` arrival at
 latest ``scan_in`` arrival at ``u_forest0`` and ``u_forest1`` 451.7 and
 461.0 ps against 444.4 ps. The routed clock report passed: partition offsets
 +2.4, -9.0, -3.4 and -25.6 ps at SS and +7.8, -5.2, +10.8 and +4.4 ps at FF
-against 30 ps. The top's sign-off (lane 4) and the hand-off step had not
-ended when this record was written.
+against 30 ps. The top's sign-off (lane 4) had not ended when this record was written.
+Its groups so far: slack and clocks fail, the other 22 reported groups
+(equivalence, LVS, routing, IR, power, crossings, bench, gate-level
+simulation among them) pass::
+
+    fail setup/func/SS: -0.019123 ns (at least 0), u_doc_input/buffer_read$_SDFF_PN0_/QN to u_model_loader/load_data[19]$_DFF_P_/D; 23 of 23497 endpoints miss, by 0.2115 ns in all
+    fail port_skew/func/SS/clk: 0.07646 ns (at most 0.044445), u_doc_input/g_fifo[0].data[254]$_DFF_P_/CLK at 0.7213, mean 0.6449; 4 of 612 port registers over
+
+So the worst sign-off path is a register path into ``u_model_loader``, not
+the enable, and four port registers of ``u_doc_input`` lie up to 76.5 ps
+after the mean against 44.4 ps. Neither has been diagnosed. DRC, mutants
+and the hand-off step had not reported.
