@@ -161,7 +161,7 @@ signoff-build-forest:
 	$(MAKE) --no-print-directory forest-final forest-abstract
 
 signoff-build-cluster:
-	$(MAKE) --no-print-directory cluster-final cluster-eco cluster-abstract FOREST_VIEWS=$(FOREST_DIR)/abstract
+	$(MAKE) --no-print-directory cluster-final cluster-eco cluster-vt cluster-abstract FOREST_VIEWS=$(FOREST_DIR)/abstract
 
 signoff-forest:
 	signoff run signoff/rse_forest.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rse_forest

@@ -1,13 +1,13 @@
 include = "signoff/rse_cluster.limits.toml"
 design = "design.json"
 
-# The top's final database is that of its ECO stage (7_eco); stage=6_final
-# reads the routed database before it.
+# The top's final database is that of its flavour swap (8_vt) on the ECO
+# stage's (7_eco); stage=7_eco or stage=6_final reads an earlier one.
 [vars]
 forest = "build/rse_forest/abstract"
 partition_gds = "$forest/rse_forest.gds"
 variant = "base"
-stage = "7_eco"
+stage = "8_vt"
 
 [files]
 synth = "build/rse_cluster/results/asap7/rse_cluster/$variant/1_2_yosys.v"

@@ -11,3 +11,12 @@ set input_hold_margin 5
 set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] $doc_inputs
 set_input_delay {*}$core_outside -min [expr {-$input_hold_margin}] $res_inputs
 set_input_delay {*}$apb_outside -min [expr {-$input_hold_margin}] $apb_inputs
+
+# partition output hold margin
+# The partition's fast view holds one delay per arc, the late one, so its
+# clock-to-output stands about 5% above the early delay that flat timing
+# reads. The routed top of release-1.2-rc1 read hold +5.4 ps at worst after
+# this stage, and flat timing -0.1 ps from a u_forest0 score output. The
+# ECO stage takes the partition's arcs 5% faster again, so that it repairs
+# those paths against the early delay.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */rse_forest]

@@ -76,42 +76,58 @@ proc eco_worst { lateness } {
 }
 
 # Split branches that hold late port registers
-# A split buffer of eco_clock.tcl whose registers include a port register
-# more than ECO_PORT_LATE ps after the mean in some scene takes its input
-# one buffer further up the tree, never above a clock gate, and again while
-# one is still late, up to three times. Each step starts the branch one
-# buffer's delay earlier and keeps its gate.
-set block [ord::get_db_block]
-set lifted 0
-for { set round 0 } { $round < 3 } { incr round } {
-  set lateness [eco_port_lateness]
-  set moved 0
-  foreach inst [$block getInsts] {
-    if { ![string match eco_clock_split_* [$inst getName]] } { continue }
-    set late 0
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-      set name [[$iterm getInst] getName]
-      if { [dict exists $lateness $name] && [eco_worst [dict get $lateness $name]] > $::env(ECO_PORT_LATE) } {
-        set late [expr { max($late, [eco_worst [dict get $lateness $name]]) }]
+# A split buffer whose registers include a port register more than
+# ECO_PORT_LATE ps after the mean in some scene takes its input one buffer
+# further up the tree, never above a clock gate, and again while one is
+# still late, up to three times. Each step starts the branch one buffer's
+# delay earlier and keeps its gate. This serves the split buffers of
+# eco_clock.tcl, which stay beside their registers, and the port branches
+# made below, which move beside the driver of their new input net so that
+# the long wire hangs on the branch and not on that driver's other loads.
+proc eco_lift_branches { pattern beside } {
+  set block [ord::get_db_block]
+  set lifted 0
+  for { set round 0 } { $round < 3 } { incr round } {
+    set lateness [eco_port_lateness]
+    set moved 0
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] } { continue }
+      set late 0
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set name [[$iterm getInst] getName]
+        if { [dict exists $lateness $name] && [eco_worst [dict get $lateness $name]] > $::env(ECO_PORT_LATE) } {
+          set late [expr { max($late, [eco_worst [dict get $lateness $name]]) }]
+        }
       }
+      if { !$late } { continue }
+      set source [[$inst findITerm A] getNet]
+      set above [eco_clock_driver $source]
+      if { $above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]] } { continue }
+      set upper [[$above findITerm A] getNet]
+      if { $upper eq "NULL" } { continue }
+      [$inst findITerm A] disconnect
+      [$inst findITerm A] connect $upper
+      if { $beside } { eco_place_beside $inst $upper }
+      eco_late_estimate [list $source $upper [[$inst findITerm Y] getNet]]
+      utl::info FLW 951 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
+        [$inst getName] $late [$upper getName] [$source getName]]
+      incr moved
+      incr lifted
     }
-    if { !$late } { continue }
-    set source [[$inst findITerm A] getNet]
-    set above [eco_clock_driver $source]
-    if { $above eq "" || ![regexp {^(BUF|CLKBUF)} [[$above getMaster] getName]] } { continue }
-    set upper [[$above findITerm A] getNet]
-    if { $upper eq "NULL" } { continue }
-    [$inst findITerm A] disconnect
-    [$inst findITerm A] connect $upper
-    eco_late_estimate [list $source $upper]
-    utl::info FLW 951 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
-      [$inst getName] $late [$upper getName] [$source getName]]
-    incr moved
-    incr lifted
+    if { !$moved } { break }
   }
-  if { !$moved } { break }
+  utl::info FLW 951 "$lifted inputs of $pattern branches moved up the tree"
 }
-utl::info FLW 951 "$lifted split-branch inputs moved up the tree"
+
+# a new tree cell beside the driver of the net that feeds it
+proc eco_place_beside { inst net } {
+  set box [[eco_clock_driver $net] getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
+  $inst setPlacementStatus PLACED
+}
+
+set block [ord::get_db_block]
+eco_lift_branches eco_clock_split_* 0
 
 # Leaf drivers of late port registers
 # Sign-off holds each port register within 5% of the period of the mean
@@ -252,6 +268,61 @@ dict for { name cell } $faster {
   }
 }
 utl::info FLW 894 "[dict size $late_drivers] late leaf drivers of port registers: $bypassed trim buffers taken out, $swapped tree cells to SLVT"
+
+# Port registers still late
+# Where no trim buffer is left, the lateness comes from the tree's wire
+# repeaters after the clock gate. In release-1.2-rc1 four scan chain ends
+# in u_doc_input's first FIFO entry, behind two repeaters at the far end of
+# their gate's branch, came 76.5 ps after the mean at sign-off. The port
+# registers of a leaf net that are still more than ECO_PORT_LATE ps late
+# leave it for a buffer of the tree's cell beside the driver one level up,
+# whose wire then skips the leaf driver, and that branch is lifted further
+# while they are late. A branch's long wire slows the other loads of the net
+# it joins, so registers that this makes late get branches in a second round.
+set ::eco_port_branch_count 0
+proc eco_port_branches { } {
+  global db
+  set block [ord::get_db_block]
+  set late_leaves [dict create]
+  dict for { register late } [eco_port_lateness] {
+    if { [eco_worst $late] <= $::env(ECO_PORT_LATE) } { continue }
+    set iterm [[$block findInst $register] findITerm CLK]
+    if { [string match eco_port_branch_net_* [[$iterm getNet] getName]] } { continue }
+    dict lappend late_leaves [[$iterm getNet] getName] $iterm
+  }
+  set made 0
+  dict for { net_name iterms } $late_leaves {
+    set net [$block findNet $net_name]
+    set driver [eco_clock_driver $net]
+    if { $driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]] } {
+      utl::warn FLW 958 "$net_name: [llength $iterms] late port registers, not driven by a buffer"
+      continue
+    }
+    set source [[$driver findITerm A] getNet]
+    set index $::eco_port_branch_count
+    incr ::eco_port_branch_count
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(CLUSTER_BRANCH_CELL)] eco_port_branch_$index]
+    set branch [odb::dbNet_create $block eco_port_branch_net_$index]
+    $branch setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $branch
+    eco_place_beside $buffer $source
+    eco_late_estimate [list $net $source $branch]
+    utl::info FLW 958 [format "%s: %d late port registers on eco_port_branch_%d, fed from %s" \
+      $net_name [llength $iterms] $index [$source getName]]
+    incr made
+  }
+  return $made
+}
+for { set round 0 } { $round < 2 } { incr round } {
+  if { ![eco_port_branches] } { break }
+  eco_lift_branches eco_port_branch_* 1
+}
+utl::info FLW 958 "$::eco_port_branch_count port branches"
 
 # Setup misses from the routed tree
 # The same long tree wires put the clock gates' branches later against the

@@ -211,10 +211,8 @@ $(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
 # by leaf delay, and slow partition inputs are isolated from their drivers'
 # other loads (eco_late.tcl). The partition clocks and outputs are handled by
 # the tree and placement stages, and the routed top of cluster-route-9 met
-# their window and loads before this stage. The stage's database is the top's final
-# result. The settings stay out of config.mk, whose content stamps every
-# stage from the clock tree on.
-CLUSTER_FINAL := 7_eco
+# their window and loads before this stage. The settings stay out of
+# config.mk, whose content stamps every stage from the clock tree on.
 CLUSTER_ECO_SETTINGS := \
   ECO_SDC=flow/rse_cluster/eco.sdc \
   ECO_SLEW_MARGIN=10 \
@@ -243,16 +241,20 @@ $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
 
 # streamed as the final stage streams, from a DEF in the same folder, since
 # the technology file finds its LEFs from there
-$(CLUSTER_RESULTS)/7_eco.gds: $(CLUSTER_RESULTS)/7_eco.odb $(FOREST_GDS)
-	$(call CLUSTER_RUN,flow/common/eco_def.tcl,7_eco_def) ECO_DEF_STAGE=7_eco
-	$(call timed,eco-gds,$(CLUSTER_OUT)) gds_files="$$($(CLUSTER_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
+define cluster_stream
+	$(call CLUSTER_RUN,flow/common/eco_def.tcl,$(1)_def) ECO_DEF_STAGE=$(1)
+	$(call timed,$(2),$(CLUSTER_OUT)) gds_files="$$($(CLUSTER_ORFS) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p')"; \
 	  GDS_ALLOW_EMPTY="$$($(CLUSTER_ORFS) print-GDS_ALLOW_EMPTY | sed -n 's/^GDS_ALLOW_EMPTY: //p')" \
-	  klayout -zz -rd design_name=rse_cluster -rd in_def=$(CLUSTER_RESULTS)/7_eco.def -rd in_files="$$gds_files" \
+	  klayout -zz -rd design_name=rse_cluster -rd in_def=$(CLUSTER_RESULTS)/$(1).def -rd in_files="$$gds_files" \
 	  -rd seal_file= -rd out_file=$(basename $@).tmp.gds -rd tech_file=$(CLUSTER_DIR)/objects/asap7/rse_cluster/$(CLUSTER_VARIANT)/klayout.lyt \
-	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_LOGS)/7_eco_gds.log 2>&1 \
-	  || { cat $(CLUSTER_LOGS)/7_eco_gds.log; false; }
-	! grep "ERROR" $(CLUSTER_LOGS)/7_eco_gds.log
+	  -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py > $(CLUSTER_LOGS)/$(1)_gds.log 2>&1 \
+	  || { cat $(CLUSTER_LOGS)/$(1)_gds.log; false; }
+	! grep "ERROR" $(CLUSTER_LOGS)/$(1)_gds.log
 	mv $(basename $@).tmp.gds $@
+endef
+
+$(CLUSTER_RESULTS)/7_eco.gds: $(CLUSTER_RESULTS)/7_eco.odb $(FOREST_GDS)
+	$(call cluster_stream,7_eco,eco-gds)
 
 $(CLUSTER_OUT)/eco.ok: $(CLUSTER_RESULTS)/7_eco.gds
 	@markers=$$(grep -c "^violation type" $(CLUSTER_REPORTS)/7_eco_drc.rpt || true); \
@@ -263,12 +265,42 @@ $(CLUSTER_OUT)/eco.ok: $(CLUSTER_RESULTS)/7_eco.gds
 	  $(CLUSTER_RESULTS)/7_eco.spef
 	touch $@
 
-.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-eco
+# flavour swap on the routed ECO database
+# The cells of the worst setup path are swapped to a faster flavour of the
+# same footprint, as in the partition's flow, so that no wire moves. The ECO
+# stage of release-1.2-rc1 repaired u_model_loader's load paths on placement
+# estimates of its new nets, and they read -19.1 ps once routed. Its database
+# is the top's final result.
+CLUSTER_FINAL := 8_vt
+CLUSTER_VT_SETTINGS := \
+  ECO_VT_START=7_eco \
+  ECO_VT_STAGE=8_vt \
+  ECO_VT_SETUP_MARGIN=10 \
+  ECO_VT_HOLD_FLOOR=5 \
+  ECO_VT_MAX_SWAPS=300
+
+$(CLUSTER_STAMPS)/vt: FORCE
+	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco_vt.tcl --text '$(CLUSTER_VT_SETTINGS)'
+
+$(CLUSTER_RESULTS)/8_vt.odb: $(CLUSTER_OUT)/eco.ok $(CLUSTER_STAMPS)/vt
+	$(call timed,vt,$(CLUSTER_OUT)) $(call CLUSTER_RUN,flow/common/eco_vt.tcl,8_vt) $(CLUSTER_VT_SETTINGS)
+
+$(CLUSTER_RESULTS)/8_vt.gds: $(CLUSTER_RESULTS)/8_vt.odb $(FOREST_GDS)
+	$(call cluster_stream,8_vt,vt-gds)
+
+$(CLUSTER_OUT)/vt.ok: $(CLUSTER_RESULTS)/8_vt.gds
+	grep -E "FLW-097[234]|worst slack" $(CLUSTER_LOGS)/8_vt.log | tee $(CLUSTER_OUT)/vt_report.rpt
+	ls -l $(CLUSTER_RESULTS)/8_vt.odb $(CLUSTER_RESULTS)/8_vt.gds $(CLUSTER_RESULTS)/8_vt.v \
+	  $(CLUSTER_RESULTS)/8_vt.spef
+	touch $@
+
+.PHONY: cluster-cts cluster-grt cluster-route cluster-final cluster-eco cluster-vt
 cluster-cts: $(CLUSTER_OUT)/cts.ok
 cluster-grt: $(CLUSTER_OUT)/grt.ok
 cluster-route: $(CLUSTER_OUT)/route.ok
 cluster-final: $(CLUSTER_OUT)/final.ok
 cluster-eco: $(CLUSTER_OUT)/eco.ok
+cluster-vt: $(CLUSTER_OUT)/vt.ok
 
 cluster-early: $(CLUSTER_RESULTS)/1_synth.odb
 	signoff run signoff/rse_cluster.toml --early $(CLUSTER_RESULTS)/1_2_yosys.v --out $(CLUSTER_OUT)/early
@@ -365,7 +397,7 @@ $(CLUSTER_STAMPS)/abstract: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/rse_cluster/abstract_lef.tcl flow/common/abstract_lib.tcl \
 	  constraints/rse_cluster.abstract.sdc
 
-$(CLUSTER_OUT)/abstract.ok: $(CLUSTER_OUT)/eco.ok $(CLUSTER_STAMPS)/abstract $(CLUSTER_STAMPS)/sdc
+$(CLUSTER_OUT)/abstract.ok: $(CLUSTER_OUT)/vt.ok $(CLUSTER_STAMPS)/abstract $(CLUSTER_STAMPS)/sdc
 	mkdir -p $(CLUSTER_ABSTRACT)
 	$(call CLUSTER_RUN,flow/rse_cluster/abstract_lef.tcl,abstract_lef) CLUSTER_ABSTRACT_DIR=$(CLUSTER_ABSTRACT) \
 	  ABSTRACT_STAGE=$(CLUSTER_FINAL)
