@@ -127,6 +127,16 @@ gate, with their other loads behind a buffer beside each. Placement had put
 ``res_ready``'s input buffer and gate 78 um from the pin and 55 um from the
 result data's clock gate (release-1.2-rc1).
 
+Port registers can also come late from the tree's repeaters after their
+clock gate, with no trim buffer left to take out. In release-1.2-rc1 four
+scan chain ends in ``u_doc_input``'s first FIFO entry, at the far end of
+their gate's branch, stood 76.5 ps after the mean at sign-off. The ECO stage
+moves each leaf's port registers that are still more than 40 ps late to a
+branch of their own, a BUFx12f_ASAP7_75t_L beside the driver one level up,
+and lifts the branch one level at a time while they are late, never above
+the gate. The branch's wire then skips the repeaters, and it hangs on the new
+buffer rather than on the other loads of the net that feeds it.
+
 Top clock tree wires
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -522,6 +532,19 @@ the partitions' registers, 57% of them, so it moves with the partitions'
 offsets, by about 0.57 times their mean. The 5 ps therefore covers a mean
 partition offset of up to about 8.8 ps on top of the 1.3 ps, and flat timing
 fails on any negative figure, so a larger shift is seen there.
+
+The partition's fast view holds one delay for each arc, the late one, so a
+path from a partition output reads about 5% more hold in the top's timing
+than in flat timing. On release-1.2-rc1's routed top the ECO stage read hold
++5.4 ps at worst, and flat timing -0.1 ps from a ``u_forest0`` score output.
+The ECO stage therefore repairs with the partition's arcs 5% faster again.
+It also repairs new nets on placement estimates, and in the same build
+``u_model_loader``'s load paths, met in the stage, read -19.1 ps once routed.
+A last stage on the routed ECO database swaps the cells of the worst setup
+path to a faster flavour of the same footprint until setup has 10 ps,
+undoing any swap that takes hold below 5 ps, as the partition's flow does.
+No wire moves, so the extracted parasitics stay valid, and its database is
+the top's final result.
 
 Partition port budgets
 ----------------------

@@ -578,10 +578,10 @@ mean.
 ========================  ==========================================  ==========================================
 Target                    Reads                                       Default input
 ========================  ==========================================  ==========================================
-``clock-report-forest``   partition database, SDC and SPEF            the partition's ``6_final`` results
-``clock-report-cluster``  top and partition databases, SDC and SPEF   the top's ``7_eco``, the partition's ``6_final``
-``vt-share-forest``       partition netlist or database               the partition's ``6_final.v``
-``vt-share-cluster``      top and partition, netlists or databases    the top's ``7_eco.v``, the partition's ``6_final.v``
+``clock-report-forest``   partition database, SDC and SPEF            the partition's ``8_vt`` results
+``clock-report-cluster``  top and partition databases, SDC and SPEF   the top's and the partition's ``8_vt``
+``vt-share-forest``       partition netlist or database               the partition's ``8_vt.v``
+``vt-share-cluster``      top and partition, netlists or databases    the top's and the partition's ``8_vt.v``
 ``own-checks-cases``      the cases below                             partition and placed top results
 ========================  ==========================================  ==========================================
 

@@ -105,5 +105,26 @@ simulation among them) pass::
 
 So the worst sign-off path is a register path into ``u_model_loader``, not
 the enable, and four port registers of ``u_doc_input`` lie up to 76.5 ps
-after the mean against 44.4 ps. Neither has been diagnosed. DRC, mutants
-and the hand-off step had not reported.
+after the mean against 44.4 ps. DRC, mutants and the hand-off step had not
+reported.
+
+Diagnosis, from the final and ECO databases read again in the timer with
+their SPEF (the flow's timing at SS). The load path from
+``u_doc_input/buffer_read`` read -16.1 ps on the final database. The ECO
+stage delayed its capture leaf by one buffer (+24.3 ps of clock), but its
+slew repair put a BUFx16f after the select's 84-load buffer, and the data
+came 27.2 ps later once routed, so the path ended 3.0 ps worse. The stage
+had met it on placement estimates. The late port registers are scan chain
+ends in ``u_doc_input/g_fifo[0]``, which sign-off counts as port registers
+because a scan port reaches them. They hang behind two repeaters at the far
+end of their clock gate's branch, with no trim buffer above them that the
+ECO stage could take out (its own line: ``wire12269: port registers up to
+83.2 ps late at WC, 0.0 ps of trim buffers taken out``). The hold miss in
+flat timing lies on a ``u_cascade/score_q`` leaf that the ECO stage had
+delayed by three buffers, and the partition's fast view gives the score
+output 250 ps of clock-to-output at FF, the late delay, where flat timing
+reads about 222 ps. The ``rst_n`` miss at ``u_forest1`` comes from a reset
+copy clocked 44.3 ps after that partition's reference register and from two
+repeaters on its inverter's output that stand 32 um south of the straight
+28 um run to the pin. The ``scan_in`` misses were not traced. The ECO
+changes that followed are in release-1.2-rc2.
