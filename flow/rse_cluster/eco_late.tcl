@@ -524,6 +524,25 @@ proc eco_point_location { pin } {
   }
   list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
 }
+# A kept cell moved here would stay where it is put, since the ECO stage
+# legalises only new and reshaped cells, and the first run of this edit
+# stopped there (DPL-0033, off the site grid). Each moved cell is therefore
+# made again under a new name at its new place, on the same nets.
+proc eco_recreate_at { inst name x y } {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } { continue }
+    set mterm [[$iterm getMTerm] getName]
+    $iterm disconnect
+    [$copy findITerm $mterm] connect $net
+  }
+  odb::dbInst_destroy $inst
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  return $copy
+}
 set moved_enables 0
 foreach gate [$block getInsts] {
   if { ![string match ICG* [[$gate getMaster] getName]] } { continue }
@@ -545,11 +564,10 @@ foreach gate [$block getInsts] {
   set count [llength $cells]
   set nets {}
   for { set index 0 } { $index < $count } { incr index } {
-    set cell [lindex $cells $index]
     set next [expr { $index + 1 < $count ? [lindex $cells [expr { $index + 1 }]] : $gate }]
     set x [expr { $x0 + ($x1 - $x0) * ($index + 1) / ($count + 1) }]
     set y [expr { $y0 + ($y1 - $y0) * ($index + 1) / ($count + 1) }]
-    $cell setLocation $x $y
+    set cell [eco_recreate_at [lindex $cells $index] eco_enable_cell_${moved_enables}_$index $x $y]
     foreach iterm [$cell getITerms] {
       if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } { lappend nets [$iterm getNet] }
     }
