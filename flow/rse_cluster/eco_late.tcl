@@ -107,6 +107,7 @@ proc eco_lift_branches { pattern beside } {
       if { $upper eq "NULL" } { continue }
       [$inst findITerm A] disconnect
       [$inst findITerm A] connect $upper
+      eco_note_if_empty $source
       if { $beside } { eco_place_beside $inst $upper }
       eco_late_estimate [list $source $upper [[$inst findITerm Y] getNet]]
       utl::info FLW 951 [format "%s: port registers %.1f ps late, input from %s (was %s)" \
@@ -117,6 +118,53 @@ proc eco_lift_branches { pattern beside } {
     if { !$moved } { break }
   }
   utl::info FLW 951 "$lifted inputs of $pattern branches moved up the tree"
+}
+
+# A net that an edit left with no load keeps its driver, and the router
+# stops on the driver's pin, which no guide reaches (DRT-0222 on wire12233
+# in the first run of the port branches). Such nets are noted, and their
+# buffers go once the branches are done, up the tree while a buffer's
+# input net is left with no load in turn.
+set ::eco_empty_nets {}
+proc eco_note_if_empty { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } { return }
+  }
+  if { [llength [$net getBTerms]] } { return }
+  lappend ::eco_empty_nets [$net getName]
+}
+proc eco_remove_empty_buffers { } {
+  set block [ord::get_db_block]
+  set removed 0
+  set touched {}
+  while { [llength $::eco_empty_nets] } {
+    set name [lindex $::eco_empty_nets 0]
+    set ::eco_empty_nets [lrange $::eco_empty_nets 1 end]
+    set net [$block findNet $name]
+    if { $net eq "NULL" } { continue }
+    set loads [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] || [llength [$net getBTerms]] } { continue }
+    set driver [eco_clock_driver $net]
+    if { $driver eq "" || ![regexp {^(BUF|CLKBUF)} [[$driver getMaster] getName]] } {
+      utl::warn FLW 959 "$name has no load and no buffer driving it"
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    if { $input ne "NULL" } {
+      lappend touched [$input getName]
+      eco_note_if_empty $input
+    }
+  }
+  set nets {}
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if { $net ne "NULL" } { lappend nets $net }
+  }
+  eco_late_estimate $nets
+  utl::info FLW 959 "$removed clock buffers left without a load taken out"
 }
 
 # a new tree cell beside the driver of the net that feeds it
@@ -310,6 +358,7 @@ proc eco_port_branches { } {
     }
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $branch
+    eco_note_if_empty $net
     eco_place_beside $buffer $source
     eco_late_estimate [list $net $source $branch]
     utl::info FLW 958 [format "%s: %d late port registers on eco_port_branch_%d, fed from %s" \
@@ -323,6 +372,7 @@ for { set round 0 } { $round < 2 } { incr round } {
   eco_lift_branches eco_port_branch_* 1
 }
 utl::info FLW 958 "$::eco_port_branch_count port branches"
+eco_remove_empty_buffers
 
 # Setup misses from the routed tree
 # The same long tree wires put the clock gates' branches later against the
