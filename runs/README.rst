@@ -549,3 +549,14 @@ will be needed.
      - partition 0; top 0 router markers after the ECO stage
      - partition 27,391; top 54,628 before the ECO stage, 153 added by it
      - 106,010 um2 die
+   * - `release-1.2-rc2 <release-1.2-rc2.rst>`_
+     - 3b9cbdf (release clone)
+     - rse_cluster
+     - ECO and flavour stages on rc1's routed top; SIGNOFF PASS (record run, not the release bars); partition budgets fail at four figures
+     - +10.5 (sign-off); -19.5 after the ECO route, before the flavour stage
+     - 0
+     - +5.1 (sign-off)
+     - 0
+     - 0 router markers after the ECO stage
+     - 54,807
+     - 106,010 um2 die
