@@ -795,10 +795,11 @@ section's own.
        and after global route each partition tap is trimmed again on the
        router's estimate, where a late tap can also move its own branch up
        the tree. At global route the partitions then lay within 16.6 ps
-       and the clock report passed. The top's routed sign-off is still
-       open.
+       and the clock report passed. Once routed, the late port registers
+       that no trim buffer could bring back got clock branches of their own
+       in the ECO stage, and the routed top gives ``SIGNOFF PASS``.
      - cluster-cts-6, cluster-cts-8, cluster-cts-10, cluster-cts-11,
-       cluster-cts-12, release-1.2-rc1
+       cluster-cts-12, release-1.2-rc1, release-1.2-rc2, release-1.2
    * - P4
      - The ``rst_n`` budget carries 28.4 ps above its latest figure, not
        30, so a partition at -30 ps that the window accepts could miss it by

@@ -560,3 +560,14 @@ will be needed.
      - 0 router markers after the ECO stage
      - 54,807
      - 106,010 um2 die
+   * - `release-1.2 <release-1.2.rst>`_
+     - a1286b6 (release clone)
+     - both
+     - make signoff: SIGNOFF PASS at both levels (release bars); partition budgets fail at four figures
+     - partition +10.8; top +10.5 (sign-off)
+     - 0
+     - partition +8.2; top +5.1 (sign-off)
+     - 0
+     - 0 at both levels
+     - partition 27,391; top 54,807
+     - 106,010 um2 die
