@@ -577,10 +577,12 @@ proc eco_point_location { pin } {
 # A kept cell moved here would stay where it is put, since the ECO stage
 # legalises only new and reshaped cells, and the first run of this edit
 # stopped there (DPL-0033, off the site grid). Each moved cell is therefore
-# made again under a new name at its new place, on the same nets.
-proc eco_recreate_at { inst name x y } {
+# made again under a new name at its new place, on the same nets, with the
+# same cell unless another is named.
+proc eco_recreate_at { inst name x y { master "" } } {
   set block [ord::get_db_block]
-  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  if { $master eq "" } { set master [$inst getMaster] }
+  set copy [odb::dbInst_create $block $master $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } { continue }
@@ -647,3 +649,363 @@ foreach gate [$block getInsts] {
     $pin_name $slack $count [cluster_slack $pin_name]]
 }
 utl::info FLW 957 "$moved_enables clock gate enables moved toward their gates"
+
+# Partition ports outside their budgets
+# The partition's constraints promise each port group a budget counted from
+# its reference register, the one nearest its registers' mean clock arrival:
+# an input arrives at most its budget after that register's clock, and an
+# output may arrive as late as its budget. The top's own checks see only the
+# partition's timing view, in which the boundary paths of release 1.2 met
+# with room, while flat timing of that release put u_forest1/rst_n 262.6 ps
+# after the reference against 180 ps, the scan inputs of u_forest0 and
+# u_forest1 at 450.2 and 459.5 ps and a scan output of u_forest0 at 444.9 ps,
+# against half the period. Repair had placed their top cells off the run:
+# rst_n's reset copy drove a scan load beside its inverter, whose two
+# repeaters stood 30 um west and 32 um south of the 28 um straight run to
+# the pin, and the scan ports' repeaters were BUFx3 and BUFx4 cells on wires
+# of 119 to 185 um. Each port figure is measured here as flat timing measures
+# it, at the slow corner, from the partition's clock pin arrival and the
+# reference latency that its view holds. The top cells of the worst path of
+# every port within ECO_BUDGET_MARGIN ps of its budget, or beyond it, are
+# made again at even steps along the path's run, first along its longer
+# axis, clear of the macros. Buffers become ECO_BUDGET_BUFFER, further such
+# buffers are added so that no step is longer than ECO_BUDGET_SPAN um, and
+# buffers beyond that need are taken out (the 28 um run of rst_n needs none
+# and keeps only its inverter). The other loads of each cell's output, and of a register that starts the
+# path, go behind a buffer beside it. A cell beside a chip port, or after a
+# partition output, keeps its place and cell.
+proc eco_budget_read { file } {
+  if { ![file readable $file] } { utl::error FLW 960 "cannot read $file" }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+set budget_text [eco_budget_read $::env(ECO_BUDGET_SDC)]
+set budget_period [get_property [get_clocks clk] period]
+set budgets [dict create]
+foreach key { feature_input_max reset_input_max scan_input_max result_output_max scan_output_max } {
+  if { ![regexp -line "^set $key +(\\S.*)\$" $budget_text -> value] } {
+    utl::error FLW 960 "no $key in $::env(ECO_BUDGET_SDC)"
+  }
+  set value [string trim $value]
+  if { [regexp {^\[expr \{([0-9.]+) \* \$clock_period\}\]$} $value -> factor] } {
+    dict set budgets $key [expr { $factor * $budget_period }]
+  } elseif { [string is double -strict $value] } {
+    dict set budgets $key $value
+  } else {
+    utl::error FLW 960 "cannot read $key = $value in $::env(ECO_BUDGET_SDC)"
+  }
+}
+if { ![regexp -line {^set_clock_uncertainty -setup ([0-9.]+) } $budget_text -> budget_uncertainty] } {
+  utl::error FLW 960 "no setup uncertainty in $::env(ECO_BUDGET_SDC)"
+}
+set reference_text [eco_budget_read [file rootname $::env(FOREST_LIB_SLOW)].reference]
+foreach key { corner late_ps early_ps } {
+  if { ![regexp -line "^$key (\\S+)\$" $reference_text -> value] } {
+    utl::error FLW 960 "no $key in [file rootname $::env(FOREST_LIB_SLOW)].reference"
+  }
+  set budget_reference($key) $value
+}
+
+# latest or earliest rising arrival at a pin in the slow corner, in ps
+proc eco_budget_clock_arrival { pin_name min_max } {
+  sta::worst_slack_cmd $min_max
+  set pin [sta::find_pin $pin_name]
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise $min_max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { ![regexp {^\S+ (\S+) } [$path tag] -> corner] || $corner ne $::budget_reference(corner) } { continue }
+    set time [sta::time_sta_ui [$path arrival]]
+    if { $found eq "" || ($min_max eq "max" ? $time > $found : $time < $found) } { set found $time }
+  }
+  $paths finish
+  if { $found eq "" } { utl::error FLW 960 "no $::budget_reference(corner) clock arrival at $pin_name" }
+  return $found
+}
+
+# a port's figure against its budget, in ps; "" where the pin is not timed
+proc eco_budget_figure { instance pin_name direction } {
+  set pin [sta::find_pin $pin_name]
+  if { $direction eq "in" } {
+    set arrival -1e30
+    foreach edge { rise fall } {
+      set time [get_property $pin arrival_max_$edge]
+      if { [string is double -strict $time] && abs($time) < 1e20 } { set arrival [expr { max($arrival, $time) }] }
+    }
+    if { $arrival < -1e20 } { return "" }
+    return [expr { $arrival - [eco_budget_clock_arrival $instance/clk max] - $::budget_reference(late_ps) }]
+  }
+  set required 1e30
+  foreach edge { rise fall } {
+    set time [get_property $pin arrival_max_$edge]
+    set slack [get_property $pin slack_max_$edge]
+    if { ![string is double -strict $time] || ![string is double -strict $slack] || abs($slack) > 1e20 } { continue }
+    set required [expr { min($required, $time + $slack) }]
+  }
+  if { $required > 1e20 } { return "" }
+  set early [expr { [eco_budget_clock_arrival $instance/clk min] + $::budget_reference(early_ps) }]
+  return [expr { $early + $::budget_period - $::budget_uncertainty - $required }]
+}
+
+# a path point's place in DBU: a cell's centre, a partition pin's own
+# place, a chip port's centre
+proc eco_budget_location { pin } {
+  set block [ord::get_db_block]
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if { $inst eq "NULL" } {
+    set box [[$block findBTerm [get_full_name $pin]] getBBox]
+  } elseif { [[$inst getMaster] isBlock] } {
+    lassign [[$inst findITerm [get_property $pin lib_pin_name]] getAvgXY] ok x y
+    return [list $x $y]
+  } else {
+    set box [$inst getBBox]
+  }
+  list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+# A place inside a macro, or its halo, goes to the nearest edge of the two
+# that keep it clear of every macro.
+set budget_macros {}
+set budget_halo [expr { round(($::env(MACRO_ROWS_HALO_X) + 0.5) * [$block getDbUnitsPerMicron]) }]
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend budget_macros [list [expr { [$box xMin] - $budget_halo }] [expr { [$box yMin] - $budget_halo }] \
+      [expr { [$box xMax] + $budget_halo }] [expr { [$box yMax] + $budget_halo }]]
+  }
+}
+proc eco_budget_inside { x y } {
+  foreach box $::budget_macros {
+    lassign $box x0 y0 x1 y1
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } { return $box }
+  }
+  return ""
+}
+proc eco_budget_clear { x y } {
+  set box [eco_budget_inside $x $y]
+  if { $box eq "" } { return [list $x $y] }
+  lassign $box x0 y0 x1 y1
+  set options [lsort -integer -index 0 [list [list [expr { $x - $x0 }] $x0 $y] [list [expr { $x1 - $x }] $x1 $y] \
+    [list [expr { $y - $y0 }] $x $y0] [list [expr { $y1 - $y }] $x $y1]]]
+  foreach option $options {
+    lassign $option distance cx cy
+    if { [eco_budget_inside $cx $cy] eq "" } { return [list $cx $cy] }
+  }
+  utl::warn FLW 960 "no place clear of the macros near ($x, $y)"
+  return [list $x $y]
+}
+
+# the other input loads of a net behind a buffer beside the cell at x y
+set budget_branches 0
+proc eco_budget_isolate { net keep x y } {
+  global db
+  set block [ord::get_db_block]
+  set others [lmap load [$net getITerms] {
+    expr { [$load isInputSignal] && [$load getInst] ne $keep ? $load : [continue] } }]
+  if { ![llength $others] } { return "" }
+  set buffer [odb::dbInst_create $block [$db findMaster $::env(CLUSTER_OUTPUT_BUFFER)] eco_budget_branch_$::budget_branches]
+  set branch [odb::dbNet_create $block eco_budget_branch_net_$::budget_branches]
+  incr ::budget_branches
+  foreach load $others {
+    $load disconnect
+    $load connect $branch
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $branch
+}
+
+# A buffer taken out: its loads move to its input net, which is returned,
+# or NULL where its output is a chip port's net.
+proc eco_budget_bypass { cell } {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm Y] getNet]
+  if { $input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]] } { return "NULL" }
+  set loads [lmap iterm [$output getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $output
+  return $input
+}
+
+# the output net of a cell
+proc eco_budget_output { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } { return [$iterm getNet] }
+  }
+  return "NULL"
+}
+
+set budget_groups {
+  features in {feat_valid feat_load feat_data*} feature_input_max
+  reset    in {rst_n} reset_input_max
+  scan_in  in {scan_en scan_in*} scan_input_max
+  results  out {feat_credit score_valid score_data* model_error} result_output_max
+  scan_out out {scan_out*} scan_output_max
+}
+set budget_edits 0
+set budget_added 0
+set span [expr { $::env(ECO_BUDGET_SPAN) * [$block getDbUnitsPerMicron] }]
+foreach partition [$block getInsts] {
+  if { [[$partition getMaster] getName] ne "rse_forest" } { continue }
+  set instance [$partition getName]
+  foreach { group direction patterns key } $budget_groups {
+    set budget [dict get $budgets $key]
+    foreach pattern $patterns {
+      foreach pin [get_pins $instance/$pattern] {
+        set pin_name [get_full_name $pin]
+        set figure [eco_budget_figure $instance $pin_name $direction]
+        if { $figure eq "" || $figure <= $budget - $::env(ECO_BUDGET_MARGIN) } { continue }
+        if { $direction eq "in" } {
+          set path [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+        } else {
+          set path [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+        }
+        if { ![llength $path] } {
+          utl::warn FLW 960 [format "%s: %.1f ps against %.1f ps, no path" $pin_name $figure $budget]
+          continue
+        }
+        # the path's top cells in order, from its start or the partition
+        # output to its end or the partition input
+        set points [lmap point [get_property $path points] { get_property $point pin }]
+        if { $direction eq "out" } {
+          set points [lrange $points [lsearch -exact [lmap point $points { get_full_name $point }] $pin_name] end]
+        }
+        set start [lindex $points 0]
+        set end [lindex $points end]
+        set start_inst [sta::sta_to_db_inst [$start instance]]
+        set end_inst [sta::sta_to_db_inst [$end instance]]
+        set cells {}
+        foreach point $points {
+          set inst [sta::sta_to_db_inst [$point instance]]
+          if { $inst eq "NULL" || [[$inst getMaster] isBlock] || [string match SDFH* [[$inst getMaster] getName]] } { continue }
+          if { [lsearch -exact $cells $inst] < 0 } { lappend cells $inst }
+        }
+        if { ![llength $cells] || [llength [lsearch -all -glob [lmap cell $cells { $cell getName }] eco_budget_*]] } {
+          utl::info FLW 960 [format "%s: %.1f ps against %.1f ps, no top cell left to move" $pin_name $figure $budget]
+          continue
+        }
+        # the run's ends: a cell beside a chip port or after a partition
+        # output stays and ends the run
+        lassign [eco_budget_location $start] ax ay
+        lassign [eco_budget_location $end] bx by
+        if { $start_inst eq "NULL" || [[$start_inst getMaster] isBlock] } {
+          set first [lindex $cells 0]
+          set cells [lrange $cells 1 end]
+          set box [$first getBBox]
+          set ax [$box xMin]
+          set ay [$box yMin]
+        }
+        set end_load [$partition findITerm [get_property $pin lib_pin_name]]
+        if { $end_inst eq "NULL" } {
+          set last [lindex $cells end]
+          set cells [lrange $cells 0 end-1]
+          set box [$last getBBox]
+          set bx [$box xMin]
+          set by [$box yMin]
+          set end_load ""
+          foreach point [lreverse $points] {
+            if { [sta::sta_to_db_inst [$point instance]] eq $last && [get_property $point direction] eq "input" } {
+              set end_load [$last findITerm [get_property $point lib_pin_name]]
+              break
+            }
+          }
+          if { $end_load eq "" } { utl::error FLW 960 "$pin_name: no input of [$last getName] on its path" }
+        } elseif { $direction eq "out" } {
+          set end_load [$end_inst findITerm [get_property $end lib_pin_name]]
+        }
+        set length [expr { abs($bx - $ax) + abs($by - $ay) }]
+        # buffers beyond the run's need taken out, further ones added before
+        # its end
+        set nets {}
+        set needed [expr { max(1, int(ceil($length / double($span)))) - 1 }]
+        set removed 0
+        foreach cell [lreverse $cells] {
+          if { [llength $cells] <= $needed } { break }
+          if { ![regexp {^BUF} [[$cell getMaster] getName]] } { continue }
+          set input [eco_budget_bypass $cell]
+          if { $input eq "NULL" } { continue }
+          lappend nets $input
+          set cells [lsearch -all -inline -not -exact $cells $cell]
+          incr removed
+        }
+        set steps [expr { max([llength $cells] + 1, int(ceil($length / double($span)))) }]
+        set added [expr { $steps - 1 - [llength $cells] }]
+        for { set index 0 } { $index < $added } { incr index } {
+          set net [$end_load getNet]
+          set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_BUDGET_BUFFER)] eco_budget_buffer_${budget_edits}_$index]
+          set output [odb::dbNet_create $block eco_budget_net_${budget_edits}_$index]
+          $end_load disconnect
+          $end_load connect $output
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $output
+          lappend cells $buffer
+          lappend nets $net $output
+          incr budget_added
+        }
+        # places at even steps, along the longer axis first
+        set count [llength $cells]
+        set moved {}
+        for { set index 0 } { $index < $count } { incr index } {
+          set along [expr { double($length) * ($index + 1) / ($count + 1) }]
+          set first_x [expr { abs($bx - $ax) >= abs($by - $ay) }]
+          set leg [expr { $first_x ? abs($bx - $ax) : abs($by - $ay) }]
+          if { $along <= $leg } {
+            set x [expr { $first_x ? $ax + ($bx > $ax ? $along : -$along) : $ax }]
+            set y [expr { $first_x ? $ay : $ay + ($by > $ay ? $along : -$along) }]
+          } else {
+            set rest [expr { $along - $leg }]
+            set x [expr { $first_x ? $bx : $ax + ($bx > $ax ? $rest : -$rest) }]
+            set y [expr { $first_x ? $ay + ($by > $ay ? $rest : -$rest) : $by }]
+          }
+          lassign [eco_budget_clear [expr { round($x) }] [expr { round($y) }]] x y
+          set cell [lindex $cells $index]
+          set master ""
+          if { [regexp {^BUF} [[$cell getMaster] getName]] } { set master [$db findMaster $::env(ECO_BUDGET_BUFFER)] }
+          if { [string match eco_budget_buffer_* [$cell getName]] } {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+          } else {
+            set cell [eco_recreate_at $cell eco_budget_cell_${budget_edits}_$index $x $y $master]
+          }
+          lappend moved $cell
+        }
+        # other loads behind buffers: those of a register that starts the
+        # path, and of each moved cell
+        set chain $moved
+        if { $start_inst ne "NULL" && [string match SDFH* [[$start_inst getMaster] getName]] } {
+          set chain [linsert $chain 0 $start_inst]
+        }
+        for { set index 0 } { $index < [llength $chain] } { incr index } {
+          set cell [lindex $chain $index]
+          set output [eco_budget_output $cell]
+          if { $output eq "NULL" } { continue }
+          lappend nets $output
+          foreach iterm [$cell getITerms] {
+            if { [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL" } { lappend nets [$iterm getNet] }
+          }
+          set next [lindex $chain [expr { $index + 1 }]]
+          if { $next eq "" } { set next [$end_load getInst] }
+          set box [$cell getBBox]
+          set branch [eco_budget_isolate $output $next [$box xMax] [$box yMin]]
+          if { $branch ne "" } { lappend nets $branch }
+        }
+        eco_late_estimate [lsort -unique $nets]
+        utl::info FLW 960 [format "%s: %.1f ps against %.1f ps, %d cells on a %.0f um run (%d added, %d taken out), now %.1f ps" \
+          $pin_name $figure $budget $count [expr { $length / double([$block getDbUnitsPerMicron]) }] $added $removed \
+          [eco_budget_figure $instance $pin_name $direction]]
+        incr budget_edits
+      }
+    }
+  }
+}
+utl::info FLW 960 "$budget_edits partition ports brought toward their budgets, $budget_added buffers added"

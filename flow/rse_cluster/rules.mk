@@ -208,8 +208,9 @@ $(CLUSTER_OUT)/final.ok: $(CLUSTER_RESULTS)/6_final.gds
 # neighbours, are routed again. The clock edits come first: far registers of
 # slow leaves get a buffer of their own (eco_clock.tcl); once those are
 # estimated, late port registers are brought back, setup misses are taken up
-# by leaf delay, and slow partition inputs are isolated from their drivers'
-# other loads (eco_late.tcl). The partition clocks and outputs are handled by
+# by leaf delay, slow partition inputs are isolated from their drivers'
+# other loads, and the top cells of partition ports near or beyond their
+# budgets are spread along their run (eco_late.tcl). The partition clocks and outputs are handled by
 # the tree and placement stages, and the routed top of cluster-route-9 met
 # their window and loads before this stage. The settings stay out of
 # config.mk, whose content stamps every stage from the clock tree on.
@@ -228,11 +229,16 @@ CLUSTER_ECO_SETTINGS := \
   ECO_PORT_LATE=40 \
   ECO_SKEW_STEP=20 \
   ECO_SKEW_MARGIN=40 \
+  ECO_BUDGET_SDC=constraints/rse_forest.common.sdc \
+  ECO_BUDGET_MARGIN=10 \
+  ECO_BUDGET_SPAN=60 \
+  ECO_BUDGET_BUFFER=BUFx12f_ASAP7_75t_L \
   ECO_ROUTE_ITERATIONS=10
 
 $(CLUSTER_STAMPS)/eco: FORCE
 	@$(STAMP) $@ $(CLUSTER_CONFIG) flow/common/eco.tcl flow/rse_cluster/eco_clock.tcl flow/rse_cluster/eco_late.tcl \
 	  flow/rse_cluster/clock_tree.tcl flow/common/block_ports.tcl flow/rse_cluster/eco.sdc \
+	  constraints/rse_forest.common.sdc \
 	  --text '$(CLUSTER_ECO_SETTINGS)'
 
 $(CLUSTER_RESULTS)/7_eco.odb: $(CLUSTER_OUT)/final.ok $(CLUSTER_STAMPS)/eco
