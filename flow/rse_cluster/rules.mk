@@ -276,13 +276,16 @@ $(CLUSTER_OUT)/eco.ok: $(CLUSTER_RESULTS)/7_eco.gds
 # same footprint, as in the partition's flow, so that no wire moves. The ECO
 # stage of release-1.2-rc1 repaired u_model_loader's load paths on placement
 # estimates of its new nets, and they read -19.1 ps once routed. Its database
-# is the top's final result.
+# is the top's final result. A swap is undone where the worst hold slack
+# falls below the floor, so a floor above the routed ECO database's own worst
+# hold undoes every swap: release-1.3-rc1's ECO stage read hold +4.64 ps and
+# the floor of 5 ps left its -19.8 ps setup miss with no swap. The floor is 4 ps.
 CLUSTER_FINAL := 8_vt
 CLUSTER_VT_SETTINGS := \
   ECO_VT_START=7_eco \
   ECO_VT_STAGE=8_vt \
   ECO_VT_SETUP_MARGIN=10 \
-  ECO_VT_HOLD_FLOOR=5 \
+  ECO_VT_HOLD_FLOOR=4 \
   ECO_VT_MAX_SWAPS=300
 
 $(CLUSTER_STAMPS)/vt: FORCE
