@@ -137,6 +137,23 @@ and lifts the branch one level at a time while they are late, never above
 the gate. The branch's wire then skips the repeaters, and it hangs on the new
 buffer rather than on the other loads of the net that feeds it.
 
+The partition budgets (see Partition port budgets) are not seen by the top's
+own sign-off, which times the boundary paths through the partition's view,
+so repair can leave a boundary path inside the top's timing and outside its
+budget. Release 1.2 did so at four ports: ``u_forest1``'s ``rst_n`` 262.6 ps
+after its reference against 180 ps, its reset copy driving a scan load beside
+the inverter and two repeaters standing 30 um west and 32 um south of the
+28 um run to the pin, and three scan ports on BUFx3 and BUFx4 repeaters over
+119 to 185 um of wire. The ECO stage measures every partition port as flat
+timing does, at SS, from the partition's clock pin and the reference latency
+beside its view, against the budgets of the partition's SDC. The top cells
+of the worst path of each port within 10 ps of its budget are made again at
+even steps along the run, longer axis first and clear of the macros, as
+BUFx12f_ASAP7_75t_L where they are buffers, with buffers added so that no
+step exceeds 60 um or taken out where the run needs none. The other loads of
+each cell, and of a register that starts the path, go behind a buffer beside
+it; a cell beside a chip port or after a partition output keeps its place.
+
 Top clock tree wires
 ~~~~~~~~~~~~~~~~~~~~
 

@@ -571,3 +571,14 @@ will be needed.
      - 0 at both levels
      - partition 27,391; top 54,807
      - 106,010 um2 die
+   * - `release-1.3-rc1 <release-1.3-rc1.rst>`_
+     - bee4523, flavour stage b0e287c (release clone)
+     - rse_cluster
+     - ECO stage with the partition port edit on release 1.2's final top, flavour stage; SIGNOFF PASS (record run, not the release bars); partition budgets pass
+     - +10.3 (sign-off); -19.8 after the ECO route, before the flavour stage
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0 router markers after the ECO stage
+     - 54,815
+     - 106,010 um2 die

@@ -4,19 +4,19 @@ rse_cluster,bench_bm25_interval_cycles,4
 rse_cluster,bench_stage_interval_cycles,48
 rse_cluster,bench_workload_end_ns,16919.9
 rse_cluster,bench_workload_start_ns,9030.9
-rse_cluster,cell_area_um2,8551.55
+rse_cluster,cell_area_um2,8554.77
 rse_cluster,core_area_um2,100414
 rse_cluster,die_area_um2,106010
 rse_cluster,excepted_endpoints,2472
 rse_cluster,exceptions,7
-rse_cluster,hold_slack_ns,0.005145
+rse_cluster,hold_slack_ns,0.004645
 rse_cluster,max_delays_ns,0.8889
 rse_cluster,period_ns,0.8889
 rse_cluster,power_mw,455.983
-rse_cluster,setup_slack_ns,0.01046
+rse_cluster,setup_slack_ns,0.010255
 rse_cluster,synth_cells,43424
 rse_cluster,timed_endpoints,47242
-rse_cluster,wire_length_um,467333
+rse_cluster,wire_length_um,467126
 rse_forest,bench_beat_fifo_peak,9
 rse_forest,bench_bm25_interval_cycles,4
 rse_forest,bench_stage_interval_cycles,48
