@@ -442,34 +442,30 @@ Only a ``SIGNOFF PASS`` of the sign-off command counts as signed off.
 ======================  ===========================================================  ===============
 Item                    Result                                                       Run
 ======================  ===========================================================  ===============
-``rse_forest``          ``SIGNOFF PASS``, 29 checks                                  release-1.2
-``rse_cluster``         ``SIGNOFF PASS`` on the flavour stage's database, 30 checks  release-1.2
-flat timing             met inside every instance, on every boundary path and at     release-1.2
-                        the top's own endpoints (setup +10.5 ps, hold +3.9 ps)
-partition budgets       fails at four figures: ``rst_n`` at ``u_forest1`` (262.6     release-1.2
-                        ps against 180), ``scan_in`` at ``u_forest0`` and
-                        ``u_forest1`` (450.2 and 459.5 ps against 444.4) and
-                        ``scan_out`` at ``u_forest0`` (444.9 ps against 444.4)
-partition output loads  at most 5.55 fF against 8 fF (``make cluster-loads``)         release-1.2
-own clock report        pass at SS and FF (partitions -25.6 to +10.9 ps from the     release-1.2
+``rse_forest``          ``SIGNOFF PASS``, 29 checks                                  release-1.3
+``rse_cluster``         ``SIGNOFF PASS`` on the flavour stage's database, 30 checks  release-1.3
+flat timing             met inside every instance, on every boundary path and at     release-1.3
+                        the top's own endpoints (setup +10.3 ps, hold +4.3 ps)
+partition budgets       pass at every instance, least margin +24.8 ps (``scan_in``   release-1.3
+                        at ``u_forest1``)
+partition output loads  at most 5.56 fF against 8 fF (``make cluster-loads``)         release-1.3
+own clock report        pass at SS and FF (partitions -25.9 to +11.6 ps from the     release-1.3
                         top's port registers against 30 ps)
-scan shift, 24 chains   pass                                                         release-1.2
-SLVT share              pass, 17.9% of the top and 10.0% of the cluster              release-1.2
+scan shift, 24 chains   pass                                                         release-1.3
+SLVT share              pass, 17.9% of the top and 10.0% of the cluster              release-1.3
 ======================  ===========================================================  ===============
 
-These are the results of release 1.2 (commit a1286b6). Both levels give
-``SIGNOFF PASS`` with the release bars, but the partition budget check
-fails, so the design is not signed off in full, as ``signoff/pending``
-states. A partition whose reset, scan input or scan output comes later than
-its budget was timed in its own sign-off with less delay on that pin than
-the top gives it; flat timing of both levels, which reads the real paths,
-meets on each of them. The sign-off judges each level as given and does not
-judge flat timing or whether the budgets of the two levels match; the
-project's own flat timing and clock report cover those. Release 1.1 is
-commit 80f4ba4: ``make signoff`` from a clean checkout rebuilt both levels,
-both give SIGNOFF PASS with the release bars, and every own check but flat
-timing's hold at 13 input paths passes (release-1.1 in the run records); it
-carries the defects D1 to D4. Release 1.0 is commit 64d79c6 (release-1.0).
+These are the results of release 1.3 (commit 1b4c120). Both levels give
+``SIGNOFF PASS`` with the release bars and every own check passes. The
+sign-off judges each level as given and does not judge flat timing or
+whether the budgets of the two levels match; the project's own flat timing,
+budget check and clock report cover those. Release 1.2 (commit a1286b6)
+gave ``SIGNOFF PASS`` at both levels with the partition budget check
+failing at four figures. Release 1.1 is commit 80f4ba4: ``make signoff``
+from a clean checkout rebuilt both levels, both give SIGNOFF PASS with the
+release bars, and every own check but flat timing's hold at 13 input paths
+passes (release-1.1 in the run records); it carries the defects D1 to D4.
+Release 1.0 is commit 64d79c6 (release-1.0).
 
 These limits hold even after sign-off:
 

@@ -3,7 +3,9 @@ Runs
 
 Every run that decided something is listed here with the commit it was made
 from. Slack is in ps at the named corner, with 5% OCV, 10% on the SRAMs and the
-uncertainty of the specification. Before the clock tree, clocks are ideal and
+uncertainty of the specification. The layout pictures in ``images/`` are generated:
+``scripts/layout_dump.tcl`` writes a database's cells to a table, and
+``scripts/layout_picture.py`` draws it. Before the clock tree, clocks are ideal and
 hold is not repaired, so hold figures of placed runs only show where repair
 will be needed.
 
@@ -581,4 +583,15 @@ will be needed.
      - 0
      - 0 router markers after the ECO stage
      - 54,815
+     - 106,010 um2 die
+   * - `release-1.3 <release-1.3.rst>`_
+     - 1b4c120 (release clone)
+     - both
+     - make signoff: SIGNOFF PASS at both levels (release bars); every own check passes, partition budgets with at least +24.8 ps
+     - partition +10.8; top +10.3 (sign-off)
+     - 0
+     - partition +8.2; top +4.6 (sign-off)
+     - 0
+     - 0 at both levels
+     - partition 27,391; top 54,815
      - 106,010 um2 die

@@ -10,29 +10,30 @@ SRAMs. Results leave on a 64-bit port, the model is loaded over the document
 port, and the query parameters are written over APB. The cluster holds 67
 SRAMs.
 
-<img src="runs/images/rse_cluster_release12.png" width="220" alt="routed rse_cluster of release 1.2: four partitions around the spine">
-<img src="runs/images/rse_forest_release12.png" width="150" alt="routed rse_forest of release 1.2: SRAM bands north and south, lanes and feature buffers between">
+<img src="runs/images/rse_cluster_release13.png" width="220" alt="routed rse_cluster of release 1.3: four partitions around the spine">
+<img src="runs/images/rse_forest_release12.png" width="150" alt="routed rse_forest of releases 1.2 and 1.3: SRAM bands north and south, lanes and feature buffers between">
 
-**Release 1.2 is commit a1286b6. Both levels give `SIGNOFF PASS` with the
-release bars, and one of the project's own checks misses, so the design is
-not signed off in full.** `make signoff` at that commit ended with 15 of 16
-steps passed ([runs/release-1.2](runs/release-1.2.rst)). `rse_forest` gives
-`SIGNOFF PASS` (29 checks, setup +10.8 ps, hold +8.2 ps, 104.55 mW) and
-`rse_cluster` gives `SIGNOFF PASS` (30 checks, setup +10.5 ps, hold
-+5.1 ps, 456.0 mW). Flat timing of both netlists passes (top setup +10.5 ps,
-hold +3.9 ps at FF, every instance met inside), as do the partition output
-loads, the clock report at both levels, scan shift, the SLVT share and the
-hand-off views. The partition budget check (`make cluster-budgets`) fails
-at four figures, which signoff/pending lists with their causes: `rst_n` at
-`u_forest1` arrives 262.6 ps after the partition's reference clock against
-180, `scan_in` at `u_forest0` and `u_forest1` 450.2 and 459.5 ps against
-444.4, and `u_forest0`'s `scan_out` needs 444.9 ps against 444.4. Every
-path through those pins meets in flat timing. The run was made in the
-release clone, whose build folder held builds of the same content from
-release-1.2-rc1 and -rc2, so no stage reran; a rebuild from an empty build
-folder has not been run at this commit.
+**Release 1.3 is commit 1b4c120. Both levels give `SIGNOFF PASS` with the
+release bars, and every one of the project's own checks passes.** `make
+signoff` at that commit ended with 16 of 16 steps passed
+([runs/release-1.3](runs/release-1.3.rst)). `rse_forest` gives `SIGNOFF
+PASS` (29 checks, setup +10.8 ps, hold +8.2 ps, 104.55 mW) and `rse_cluster`
+gives `SIGNOFF PASS` (30 checks, setup +10.3 ps, hold +4.6 ps, 456.0 mW). Flat timing of both netlists passes (top
+setup +10.3 ps, hold +4.3 ps at FF, every instance met inside), as do the
+partition budgets (least margin +24.8 ps, at `u_forest1`'s scan input), the
+partition output loads, the clock report at both levels, scan shift, the
+SLVT share and the hand-off views. Release 1.3 is release 1.2 with one more
+edit in the top's ECO stage: the top cells of partition ports near or
+beyond their budgets are spread along their run
+([runs/release-1.3-rc1](runs/release-1.3-rc1.rst)), which brought
+`u_forest1`'s `rst_n` from 262.6 to 139.1 ps against 180 and the scan ports
+inside half the period. The run was made in the release clone, whose build
+folder held builds of the same content, so only the top's abstract reran;
+a rebuild from an empty build folder has not been run at this commit.
 
-Release 1.2 fixes four defects of release 1.1's RTL, each with a bench test
+Release 1.2 (commit a1286b6, [runs/release-1.2](runs/release-1.2.rst)) gave
+`SIGNOFF PASS` at both levels with the partition budget check failing at
+four figures. It fixes four defects of release 1.1's RTL, each with a bench test
 that fails on the earlier RTL (design review, defects in release 1.1's RTL
 and constraints): the apply boundary now lies at the port, the core takes no
 parameter request before the APB side has left its reset, a withdrawn apply
@@ -63,21 +64,21 @@ a report, a review or a failing test, stated in its commit.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +10.8 ps; top: +10.5 ps; flat: met in every instance (+10.8 ps), on every boundary path (into +50.8, out of +156.4 ps) and at the top (+10.5 ps) | release-1.2 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +8.2 ps; top: +5.1 ps at FF; flat: inside the instances +9.7 ps, on the boundary paths +3.9 ps and at the top +3.9 ps at FF | release-1.2 |
-| Clock tree: port registers against the mean, clock-pin transition | within 44.4 ps (5% of the period); 60 ps at TT | sign-off's clock check passes at both levels; own report: top port registers within 16.2 ps of their mean at SS and 13.5 ps at FF, partition 16.0 and 17.2 ps; partitions -25.6 to +10.9 ps from the top's registers at their ports, against 30 ps | release-1.2 |
+| Core clock, setup at SS, 5% OCV, 25 ps uncertainty | 888.9 ps, slack at least 0 | partition: +10.8 ps; top: +10.3 ps; flat: met in every instance (+10.8 ps), on every boundary path (into +158.6, out of +188.2 ps) and at the top (+10.3 ps) | release-1.3 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | partition: +8.2 ps; top: +4.6 ps at FF; flat: inside the instances +9.7 ps, on the boundary paths +4.3 ps and at the top +4.3 ps at FF | release-1.3 |
+| Clock tree: port registers against the mean, clock-pin transition | within 44.4 ps (5% of the period); 60 ps at TT | sign-off's clock check passes at both levels; own report: top port registers within 15.8 ps of their mean at SS and 14.0 ps at FF, partition 16.0 and 17.2 ps; partitions -25.9 to +11.6 ps from the top's registers at their ports, against 30 ps | release-1.3 |
 | APB clock, asynchronous | 5 ns | crossings pass | forest-route-3, cluster early run |
 | Stage interval, unpruned, four depth-6 trees per lane | at most 48 cycles | 48 cycles | bench `test=workload` |
 | BM25 rate | one document per 4 cycles | 4 cycles | bench `test=bm25_rate` |
 | Node step | exactly 2 cycles | 2 cycles (24 steps in 48 cycles) | bench `test=workload` |
 | Hand-off, score to the next stage's first feature beat | at most 8 cycles | assertion in `rse_cluster`, no failure in ten runs | bench, all runs |
-| Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 27,391 final | release-1.2 |
-| Top size | about 16,000 cells, 3 SRAMs | 43,424 synthesized, 54,807 final (the plan gives the causes by unit) | release-1.2 |
-| SLVT share | at most 25% | partition 6.1%; top 17.9%; cluster 10.0% | own check `vt-share-cluster`, release-1.2 |
-| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.49% VDD, 0.47% VSS; top 1.62% VDD, 1.74% VSS (sign-off, 36 um bumps) | release-1.2 |
+| Partition size at `LANES` = 8 | about 26,000 cells, 16 SRAMs | 25,076 synthesized, 27,391 final | release-1.3 |
+| Top size | about 16,000 cells, 3 SRAMs | 43,424 synthesized, 54,815 final (the plan gives the causes by unit) | release-1.3 |
+| SLVT share | at most 25% | partition 6.1%; top 17.9%; cluster 10.0% | own check `vt-share-cluster`, release-1.3 |
+| Static IR drop, 3% per rail | partition 0.5%, top 2.5% | partition 0.49% VDD, 0.47% VSS; top 1.62% VDD, 1.74% VSS (sign-off, 36 um bumps) | release-1.3 |
 | Coverage | 90% of lines and branches | partition 100% / 100%; top 100% / 99.6% | forest-route-3, doc/verification.rst |
 | Mutants | 26 of 30, 14 of 20 in control logic | partition 30 / 19; top 29 / 19 | forest-route-3, doc/verification.rst |
-| DRC and LVS | no error beyond a stock block's | both levels: DRC, LVS and routing pass, no router marker | release-1.2 |
+| DRC and LVS | no error beyond a stock block's | both levels: DRC, LVS and routing pass, no router marker | release-1.3 |
 
 ## Tools
 
